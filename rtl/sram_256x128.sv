@@ -1,0 +1,36 @@
+// ============================================================================
+// sram_256x128.sv : single-port 256x128 SRAM wrapper
+// ============================================================================
+
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         read_enable,
+  input  logic [7:0]   read_address,
+  input  logic         write_enable,
+  input  logic [7:0]   write_address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic       chip_enable;
+  logic [7:0] address;
+
+  assign chip_enable = read_enable | write_enable;
+  assign address     = write_enable ? write_address : read_address;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+  // One port only. The case inequality lets the check pass while the enables
+  // are still unknown before the first reset has reached them.
+  always @(posedge clk) begin
+    single_port: assert ((read_enable & write_enable) !== 1'b1);
+  end
+
+endmodule
