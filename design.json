@@ -80,8 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/neuron_engine.func.sdc",
-      "constraints/neuron_engine.shift.sdc"
+      "constraints/neuron_engine.func.sdc"
     ]
   },
   "goal": {

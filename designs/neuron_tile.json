@@ -70,8 +70,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/neuron_tile.func.sdc",
-      "constraints/neuron_tile.shift.sdc"
+      "constraints/neuron_tile.func.sdc"
     ]
   },
   "goal": {

@@ -15,10 +15,11 @@ module explog_unit
 );
 
   // ==========================================================================
-  // Carry-save and prefix adders
+  // Carry-save and late carry adders
   // ==========================================================================
 
-  typedef struct packed {
+  // Unpacked, so that the simulator keeps the two words apart
+  typedef struct {
     logic [41:0] sum;
     logic [41:0] carry;
   } wide_t;
@@ -46,33 +47,14 @@ module explog_unit
     return compress(second.sum, second.carry, e);
   endfunction
 
-  // Kogge-Stone prefix: bit i is the generate and propagate of bits i..0
-  typedef struct packed {
-    logic [41:0] generate_bits;
-    logic [41:0] propagate_bits;
-  } prefix_t;
-
-  function automatic prefix_t prefix(input logic [41:0] a, input logic [41:0] b);
-    prefix_t out;
-    out.generate_bits  = a & b;
-    out.propagate_bits = a ^ b;
-    for (int span = 1; span < 42; span = span * 2) begin
-      for (int i = 41; i >= span; i--) begin
-        out.generate_bits[i]  = out.generate_bits[i] | (out.propagate_bits[i] & out.generate_bits[i - span]);
-        out.propagate_bits[i] = out.propagate_bits[i] & out.propagate_bits[i - span];
-      end
-    end
-    return out;
-  endfunction
-
-  // The carry-in joins after the prefix tree, so a late carry-in costs one
-  // gate instead of the whole tree.
-  function automatic logic [41:0] fast_add(input logic [41:0] a, input logic [41:0] b, input logic carry_in);
-    prefix_t     tree;
-    logic [41:0] carries;
-    tree    = prefix(a, b);
-    carries = {tree.generate_bits[40:0] | (tree.propagate_bits[40:0] & {41{carry_in}}), carry_in};
-    return a ^ b ^ carries;
+  // A late carry-in flips the sum along the run of propagating low bits, so it
+  // joins after the adder instead of entering its carry chain.
+  function automatic logic [41:0] late_carry_add(input logic [41:0] a, input logic [41:0] b, input logic carry_in);
+    logic [42:0] propagate;
+    logic [41:0] run;
+    propagate = {1'b0, a ^ b};
+    run       = 42'((propagate ^ (propagate + 43'd1)) >> 1);
+    return (a + b) ^ ({run[40:0], 1'b1} & {42{carry_in}});
   endfunction
 
   // Digit classes: P for t >= 2, N for t < -2
@@ -87,13 +69,13 @@ module explog_unit
   // Digit class of the top five bits of sum + carry. Both outcomes of the
   // carry into bit 34 are decoded early and the carry picks one.
   function automatic logic [1:0] top_class(input wide_t pair);
-    prefix_t    tree;
-    logic [4:0] top_low;
-    logic [4:0] top_high;
-    tree     = prefix({8'd0, pair.sum[33:0]}, {8'd0, pair.carry[33:0]});
+    logic [34:0] low_sum;
+    logic [4:0]  top_low;
+    logic [4:0]  top_high;
+    low_sum  = {1'b0, pair.sum[33:0]} + {1'b0, pair.carry[33:0]};
     top_low  = pair.sum[38:34] + pair.carry[38:34];
     top_high = top_low + 5'd1;
-    if (tree.generate_bits[33]) begin
+    if (low_sum[34]) begin
       return {class_p(top_high), class_n(top_high)};
     end else begin
       return {class_p(top_low), class_n(top_low)};
@@ -103,7 +85,7 @@ module explog_unit
   // Sum of a carry-save pair plus a late bit of weight 2
   function automatic logic [38:0] late_add(input wide_t pair, input logic late);
     logic [41:0] upper;
-    upper = fast_add({1'b0, pair.sum[41:1]}, {1'b0, pair.carry[41:1]}, late);
+    upper = late_carry_add({1'b0, pair.sum[41:1]}, {1'b0, pair.carry[41:1]}, late);
     return {upper[37:0], pair.sum[0]};
   endfunction
 
@@ -291,20 +273,18 @@ module explog_unit
     end
   end
 
-  // Carry and borrow of the low n bits, needed for (U + d * (U >> n)) >> n
-  logic [41:0] low_bits;
-  logic [41:0] remainder;
-  prefix_t     low_sum;
-  prefix_t     low_difference;
+  // Carry and borrow of the low n bits, needed for (U + d * (U >> n)) >> n.
+  // Both are read at bit n of the sums. The borrow is 1 with no shift
+  // selected (exp mode), which the generated constants expect.
+  logic [32:0] low_sum;
+  logic [32:0] low_difference;
   logic        carry_up;
   logic        borrow_down;
 
-  assign low_bits       = {10'd0, z_q[31:0] & low_mask[31:0]};
-  assign remainder      = {10'd0, high[31:0] & low_mask[31:0]};
-  assign low_sum        = prefix(low_bits, remainder);
-  assign low_difference = prefix(low_bits, {10'd0, ~high[31:0] & low_mask[31:0]});
-  assign carry_up       = |(low_sum.generate_bits[30:0] & top_bit[30:0]);
-  assign borrow_down    = !(|((low_difference.generate_bits[30:0] | low_difference.propagate_bits[30:0]) & top_bit[30:0]));
+  assign low_sum        = {1'b0, z_q[31:0] & low_mask[31:0]} + {1'b0, high[31:0] & low_mask[31:0]};
+  assign low_difference = {1'b0, z_q[31:0] & low_mask[31:0]} + {1'b0, ~high[31:0] & low_mask[31:0]} + 33'd1;
+  assign carry_up       = |(low_sum[31:1] & top_bit[30:0]);
+  assign borrow_down    = !(|(low_difference[31:1] & top_bit[30:0]));
 
   // First digit
   logic first_p;
@@ -385,10 +365,10 @@ module explog_unit
   // The carry and borrow bits arrive late, so they enter each adder as its
   // carry-in at bit 1 (bit 0 of every tree output is exact without them).
   assign cand_zz = four_z[38:0];
-  assign cand_zp = 39'(fast_add(tree_zp.sum, tree_zp.carry, 1'b0));
-  assign cand_zn = 39'(fast_add(tree_zn.sum, tree_zn.carry, 1'b0));
-  assign cand_pz = 39'(fast_add(tree_pz.sum, tree_pz.carry, 1'b0));
-  assign cand_nz = 39'(fast_add(tree_nz.sum, tree_nz.carry, 1'b0));
+  assign cand_zp = 39'(tree_zp.sum + tree_zp.carry);
+  assign cand_zn = 39'(tree_zn.sum + tree_zn.carry);
+  assign cand_pz = 39'(tree_pz.sum + tree_pz.carry);
+  assign cand_nz = 39'(tree_nz.sum + tree_nz.carry);
   assign cand_pp = late_add(tree_pp, borrow_down);
   assign cand_pn = late_add(tree_pn, !borrow_down);
   assign cand_np = late_add(tree_np, !carry_up);
@@ -485,16 +465,16 @@ module explog_unit
   end
 
   logic [41:0] y_top;
-  prefix_t     y_sum;
-  prefix_t     y_difference;
+  logic [42:0] y_sum;
+  logic [42:0] y_difference;
   logic        y_carry;
   logic        y_borrow;
 
   assign y_top        = y_mask & ~(y_mask >> 1);
-  assign y_sum        = prefix(y_q & y_mask, y_high & y_mask);
-  assign y_difference = prefix(y_q & y_mask, ~y_high & y_mask);
-  assign y_carry      = |(y_sum.generate_bits & y_top);
-  assign y_borrow     = !(|((y_difference.generate_bits | y_difference.propagate_bits) & y_top));
+  assign y_sum        = {1'b0, y_q & y_mask} + {1'b0, y_high & y_mask};
+  assign y_difference = {1'b0, y_q & y_mask} + {1'b0, ~y_high & y_mask} + 43'd1;
+  assign y_carry      = |(y_sum[42:1] & y_top);
+  assign y_borrow     = !(|(y_difference[42:1] & y_top));
 
   // Terms with their signs; every inverted term is completed by the constant
   logic        odd_neg;
@@ -538,7 +518,7 @@ module explog_unit
   logic [41:0] y_even;
 
   assign y_tree = compress_five(y_q, term_odd, term_even, term_cross, term_ones);
-  assign y_even = fast_add(y_tree.sum, y_tree.carry, term_late);
+  assign y_even = late_carry_add(y_tree.sum, y_tree.carry, term_late);
 
   logic y_clk;
 

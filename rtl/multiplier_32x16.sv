@@ -61,7 +61,7 @@ module multiplier_32x16 (
 
   // Nine rows: eight Booth partial products and one row holding the negation
   // bits and the rounding half (2^11 or 2^3, on odd positions, so no clash).
-  logic [8:0][47:0] rows;
+  logic [47:0]      rows [9];
   logic [47:0]      extended;
 
   assign extended = 48'($signed(multiplicand_q));
@@ -94,26 +94,34 @@ module multiplier_32x16 (
     end
   end
 
-  function automatic logic [95:0] compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
-    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  typedef struct {
+    logic [47:0] sum;
+    logic [47:0] carry;
+  } pair_t;
+
+  function automatic pair_t compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    pair_t out;
+    out.sum   = a ^ b ^ c;
+    out.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return out;
   endfunction
 
-  logic [95:0] level_a0;
-  logic [95:0] level_a1;
-  logic [95:0] level_a2;
-  logic [95:0] level_b0;
-  logic [95:0] level_b1;
-  logic [95:0] level_c0;
-  logic [95:0] level_d0;
+  pair_t level_a0;
+  pair_t level_a1;
+  pair_t level_a2;
+  pair_t level_b0;
+  pair_t level_b1;
+  pair_t level_c0;
+  pair_t level_d0;
 
   // 9 -> 6 -> 4 -> 3 -> 2
   assign level_a0 = compress(rows[0], rows[1], rows[2]);
   assign level_a1 = compress(rows[3], rows[4], rows[5]);
   assign level_a2 = compress(rows[6], rows[7], rows[8]);
-  assign level_b0 = compress(level_a0[47:0], level_a0[95:48], level_a1[47:0]);
-  assign level_b1 = compress(level_a1[95:48], level_a2[47:0], level_a2[95:48]);
-  assign level_c0 = compress(level_b0[47:0], level_b0[95:48], level_b1[47:0]);
-  assign level_d0 = compress(level_c0[47:0], level_c0[95:48], level_b1[95:48]);
+  assign level_b0 = compress(level_a0.sum, level_a0.carry, level_a1.sum);
+  assign level_b1 = compress(level_a1.carry, level_a2.sum, level_a2.carry);
+  assign level_c0 = compress(level_b0.sum, level_b0.carry, level_b1.sum);
+  assign level_d0 = compress(level_c0.sum, level_c0.carry, level_b1.carry);
 
   logic [47:0] tree_sum_q;
   logic [47:0] tree_carry_q;
@@ -128,8 +136,8 @@ module multiplier_32x16 (
   );
 
   always_ff @(posedge tree_clk) begin
-    tree_sum_q    <= level_d0[47:0];
-    tree_carry_q  <= level_d0[95:48];
+    tree_sum_q    <= level_d0.sum;
+    tree_carry_q  <= level_d0.carry;
     tree_twelve_q <= operand_twelve_q;
   end
 

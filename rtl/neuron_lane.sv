@@ -13,7 +13,7 @@ module neuron_lane (
   input  logic                  scan_en,
   input  logic                  record_start,
   input  logic [63:0]           record_beat,
-  input  logic [3:0][8:0][31:0] parameters,
+  input  logic [31:0]           parameters [4][9],
   input  logic                  seed_load,
   input  logic [63:0]           seed,
   output logic                  result_valid,
@@ -63,9 +63,8 @@ module neuron_lane (
   logic [1:0]       fire_q;
   logic [1:0]       spike_q;
   logic             next_slot_q;
-  logic [1:0][39:0] acc_v_q;
-  logic [1:0][39:0] acc_w_q;
-  logic [1:0][31:0] bonus_q;
+  logic [39:0]      acc_v_q [2];
+  logic [39:0]      acc_w_q [2];
 
   logic [1:0]       beat_set;
   logic             beat_poisson;
@@ -193,7 +192,7 @@ module neuron_lane (
   assign issue_slot = issue_2[1] | issue_3[1] | issue_4[1] | issue_6[1] | issue_25[1];
   assign issue_set  = issue_1 ? beat_set : set_q[issue_slot];
 
-  logic [8:0][31:0] issue_params;
+  logic [31:0] issue_params [9];
 
   assign issue_params = parameters[issue_set];
 
@@ -381,7 +380,6 @@ module neuron_lane (
 
     assign acc_v_q[s] = acc_v;
     assign acc_w_q[s] = acc_w;
-    assign bonus_q[s] = bonus;
   end
 
   // ==========================================================================

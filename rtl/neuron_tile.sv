@@ -93,7 +93,7 @@ module neuron_tile (
   // Parameter sets and seeds
   // ==========================================================================
 
-  logic [3:0][8:0][31:0] parameters;
+  logic [31:0]           parameters [4][9];
   logic [31:0]           seed_low_q;
   logic                  seed_write;
   logic                  seed_low_clk;

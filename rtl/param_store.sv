@@ -9,7 +9,7 @@ module param_store (
   input  logic [1:0]            set,
   input  logic [3:0]            word,
   input  logic [31:0]           data,
-  output logic [3:0][8:0][31:0] parameters
+  output logic [31:0]           parameters [4][9]
 );
 
   // One clock gate per word, so a word loads only when it is written and

@@ -39,7 +39,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "neuron_tile"
 lef  = "build/neuron_tile/views/neuron_tile.lef"
 gds  = "build/neuron_tile/6_final.gds"
-lib  = { slow = "build/neuron_tile/views/neuron_tile_ss.lib", typical = "build/neuron_tile/views/neuron_tile_tt.lib", fast = "build/neuron_tile/views/neuron_tile_ff.lib" }
+lib  = { slow = "build/neuron_tile/views/neuron_tile_SS.lib", typical = "build/neuron_tile/views/neuron_tile_TT.lib", fast = "build/neuron_tile/views/neuron_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
