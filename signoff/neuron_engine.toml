@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/neuron_engine/1_synth.v"
+synth = "build/synth-neuron_engine/neuron_engine.v"
 odb   = "build/neuron_engine/6_final.odb"
 gds   = "build/neuron_engine/6_final.gds"
 
@@ -40,6 +40,20 @@ name = "neuron_tile"
 lef  = "build/neuron_tile/views/neuron_tile.lef"
 gds  = "build/neuron_tile/6_final.gds"
 lib  = { slow = "build/neuron_tile/views/neuron_tile_SS.lib", typical = "build/neuron_tile/views/neuron_tile_TT.lib", fast = "build/neuron_tile/views/neuron_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift mode
+# ----------------------------------------------------------------------------
+
+# The locked limits budget only the scan ports in shift mode; the other
+# ports get the same quarter of the 10 ns shift period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
 # Scan
