@@ -60,7 +60,8 @@
       "+test=rows",
       "+test=params",
       "+test=window",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -274,8 +274,9 @@ module explog_unit
   end
 
   // Carry and borrow of the low n bits, needed for (U + d * (U >> n)) >> n.
-  // Both are read at bit n of the sums. The borrow is 1 with no shift
-  // selected (exp mode), which the generated constants expect.
+  // Both are read at bit n of the sums. With no shift selected (exp mode)
+  // both must be 0, because the generated constants of the pp and pn
+  // candidates already hold the exp-mode value of the late bit.
   logic [32:0] low_sum;
   logic [32:0] low_difference;
   logic        carry_up;
@@ -284,7 +285,7 @@ module explog_unit
   assign low_sum        = {1'b0, z_q[31:0] & low_mask[31:0]} + {1'b0, high[31:0] & low_mask[31:0]};
   assign low_difference = {1'b0, z_q[31:0] & low_mask[31:0]} + {1'b0, ~high[31:0] & low_mask[31:0]} + 33'd1;
   assign carry_up       = |(low_sum[31:1] & top_bit[30:0]);
-  assign borrow_down    = !(|(low_difference[31:1] & top_bit[30:0]));
+  assign borrow_down    = (|top_bit[30:0]) & !(|(low_difference[31:1] & top_bit[30:0]));
 
   // First digit
   logic first_p;

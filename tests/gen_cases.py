@@ -4,6 +4,7 @@
 # ============================================================================
 
 import copy
+import math
 import pathlib
 import random
 import sys
@@ -11,7 +12,9 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
+from model import explog  # noqa: E402
 from model.engine import Engine, neuron_record, poisson_record  # noqa: E402
+from model.fixed import clamp, mul, rne, sub  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 MAGIC = 0x4E454231
@@ -454,6 +457,87 @@ def random_currents(rng, low, high):
             value |= s16_15(rng.uniform(low, high)) << (32 * slot)
         words.append(value)
     return words
+
+
+# Exponent and logarithm on every lane. Each neuron runs as a relaxation
+# oscillator: w fixes a climb of V per step, and g_exp = -1 subtracts e
+# exactly, so every exp result stays in V and the argument sweeps the whole
+# range once per cycle. Poisson sources with a mean of one step keep every
+# log result in T.
+ARITHMETIC_GAIN = [1, 1, 2, 3]
+ARITHMETIC_THRESHOLD = [-20000.0, -20000.0, -5000.0, 0.0]
+ARITHMETIC_MEAN = [16, 16, 32, 8]
+ARITHMETIC_STEPS = 32
+LN2_RAW = math.log(2.0) * 32768
+
+
+# E of the exponential before its final rounding, from the same recurrence as
+# the model, so that arguments whose result sits on or next to a rounding tie
+# can be picked out.
+def exp_unrounded(a):
+    k = (a * explog.C + (1 << 30)) >> 31
+    w = explog.wrap39(((a << 21) - k * explog.LN2) << 1)
+    e = 1 << 36
+    for n in range(1, 33):
+        t = w >> 34
+        d = 1 if t >= 2 else (-1 if t < -2 else 0)
+        e = explog.wrap39(e + d * (e >> n))
+        w = explog.wrap39(2 * (w - (explog.B[n][d] if d else 0)))
+    return e, 21 - k
+
+
+def near_ties(low, high):
+    found = []
+    for a in range(round(low * 32768), round(high * 32768)):
+        e, shift = exp_unrounded(a)
+        if abs((e & ((1 << shift) - 1)) - (1 << (shift - 1))) <= 1 and e >> shift < 0x7FFFFFFF:
+            found.append(a)
+    return found
+
+
+def arithmetic_sets():
+    sets = []
+    for set_index in range(4):
+        gains = ARITHMETIC_GAIN[set_index] | s3_12(-1.0) << 16
+        sets.append([0, s16_15(ARITHMETIC_THRESHOLD[set_index]), 0x7FFFFFFF, 0, 0,
+                     gains, s3_12(1.0) << 16, 0, ARITHMETIC_MEAN[set_index]])
+    return sets
+
+
+# Start arguments: both clamps and beyond, k ln 2 and its neighbours, and
+# a random fill weighted towards the top octaves, where a result carries the
+# most bits. Every lane draws its own.
+def arithmetic_arguments(rng, count, ties):
+    k = rng.randrange(-15, 17)
+    special = [explog.AMIN - 1, explog.AMIN, explog.AMAX, explog.AMAX + 1, 0,
+               round(k * LN2_RAW), round(k * LN2_RAW) + rng.choice((-1, 1)),
+               round((k + 0.5) * LN2_RAW)] + rng.sample(ties, 24)
+    values = special + [round(rng.uniform(9.4, 11.1) * 32768) for _ in range((count - len(special)) // 2)]
+    values += [round(rng.uniform(-10.4, 11.1) * 32768) for _ in range(count - len(values))]
+    rng.shuffle(values)
+    return values
+
+
+def arithmetic_records(rng, sets):
+    ties = near_ties(9.0, 11.1)
+    arguments = [arithmetic_arguments(rng, 48, ties) for _ in range(16)]
+    records = []
+    for n in range(1024):
+        group = n // 16
+        set_index = group % 4
+        if (group // 4) % 4 == 3:
+            interval = rng.uniform(0.05, 1.0)
+            records.append(poisson_record(s16_15(interval), set_index, rng.getrandbits(32)))
+            continue
+        gain = ARITHMETIC_GAIN[set_index]
+        threshold = signed32(sets[set_index][1])
+        argument = arguments[n % 16].pop()
+        if argument in ties:
+            e, shift = exp_unrounded(argument)
+            assert explog.exp(argument) == rne(e, shift)
+        climb = round(rng.uniform(0.8, 2.2) * 4096 * 32768 / gain)
+        records.append(neuron_record(threshold + argument * 4096 // gain, -climb, set_index))
+    return records
 
 
 def startup(case, sets=REALISTIC_SETS, seed=None, records=None, currents=None):
@@ -1028,7 +1112,47 @@ def review_cases():
     return case
 
 
-RUNS = [workload, resets, backpressure, tick_offsets, rows, params, window, review_cases]
+def arithmetic():
+    case = Case("arithmetic", 9)
+    rng = case.random
+    sets = arithmetic_sets()
+    startup(case, sets=sets, seed=0x243F6A8885A308D3, records=arithmetic_records(rng, sets))
+
+    exp_arguments = [set() for _ in range(16)]
+    top_octaves = [0] * 16
+    clamps = [set() for _ in range(16)]
+    draws = [0] * 16
+    for step in range(ARITHMETIC_STEPS):
+        for n in range(1024):
+            record = case.model.read_record(n)
+            value = signed32(record)
+            set_index = record >> 64 & 3
+            if record >> 66 & 1:
+                draws[n % 16] += value <= 32768
+                continue
+            argument = mul(sub(value, signed32(sets[set_index][1])), ARITHMETIC_GAIN[set_index], 12)
+            if argument <= explog.AMIN or argument >= explog.AMAX:
+                clamps[n % 16].add(argument <= explog.AMIN)
+            argument = clamp(argument, explog.AMIN, explog.AMAX)
+            exp_arguments[n % 16].add(argument)
+            top_octaves[n % 16] += argument >= round(12.5 * LN2_RAW)
+        case.tick()
+
+    # V and T must keep every result exactly, so neither may saturate
+    for n in range(1024):
+        assert abs(signed32(case.model.read_record(n))) < 0x7FFF0000, f"record {n} saturated"
+    for lane in range(16):
+        assert len(exp_arguments[lane]) > 400, f"lane {lane}: {len(exp_arguments[lane])} exp arguments"
+        assert top_octaves[lane] > 100, f"lane {lane}: {top_octaves[lane]} in the top octaves"
+        assert clamps[lane] == {True, False}, f"lane {lane} misses a clamp"
+        assert draws[lane] > 150, f"lane {lane}: {draws[lane]} draws"
+    print(f"arithmetic: per lane at least {min(map(len, exp_arguments))} exp arguments, "
+          f"{min(top_octaves)} with k >= 13, {min(draws)} draws")
+    closing(case)
+    return case
+
+
+RUNS = [workload, resets, backpressure, tick_offsets, rows, params, window, review_cases, arithmetic]
 
 
 def main():
