@@ -28,23 +28,30 @@ module spike_queue (
   logic [DEPTH-1:0][11:0] entries;
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
-  logic        output_free;
+  logic        take_ready;
   logic        bypass;
   logic        queue_push;
   logic        queue_pop;
-  logic        load;
-  logic [11:0] load_entry;
-  logic [19:0] load_step;
-  logic        sent;
+  logic        take;
+  logic [11:0] take_entry;
+  logic [31:0] take_word;
+  logic [19:0] step_number;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        output_open;
+  logic        spike_sent_q;
 
   // ==========================================================================
   // Queue
   // ==========================================================================
 
-  assign output_free = !spike_valid || spike_ready;
-  assign bypass      = push_valid && (queue_count == '0) && output_free;
-  assign queue_push  = push_valid && !bypass;
-  assign queue_pop   = (queue_count != '0) && output_free;
+  // The queue and the bypass see only the registered skid state, never
+  // spike_ready, so the port's ready reaches nothing but the two output
+  // registers beside the east pins.
+  assign take_ready = !skid_valid;
+  assign bypass     = push_valid && (queue_count == '0) && take_ready;
+  assign queue_push = push_valid && !bypass;
+  assign queue_pop  = (queue_count != '0) && take_ready;
 
   // Each entry loads once in 64 pushes, so each has its own clock gate
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -82,34 +89,52 @@ module spike_queue (
   end
 
   // ==========================================================================
-  // Output register
+  // Word and step number
   // ==========================================================================
 
   // An empty queue is bypassed so that a spike leaves one cycle after its
   // write-back.
-  assign load       = bypass || queue_pop;
-  assign load_entry = queue_pop ? entries[read_pointer] : {push_end_of_step, push_payload};
-  assign sent       = spike_valid && spike_ready;
+  assign take       = bypass || queue_pop;
+  assign take_entry = queue_pop ? entries[read_pointer] : {push_end_of_step, push_payload};
+  assign take_word  = {take_entry[11], step_number, take_entry[10:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_number <= '0;
+    end else if (take && take_entry[11]) begin
+      step_number <= step_number + 20'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Output and skid registers
+  // ==========================================================================
+
+  // A word taken while the output register is held goes to the skid
+  // register, and the output refills from there first.
+  assign output_open = !spike_valid || spike_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spike_valid <= 1'b0;
-      load_step   <= '0;
-    end else begin
-      if (load) begin
-        spike_valid <= 1'b1;
-      end else if (spike_ready) begin
-        spike_valid <= 1'b0;
-      end
-      if (load && load_entry[11]) begin
-        load_step <= load_step + 20'd1;
-      end
+      skid_valid  <= 1'b0;
+    end else if (output_open) begin
+      spike_valid <= skid_valid || take;
+      skid_valid  <= 1'b0;
+    end else if (take) begin
+      skid_valid  <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      spike_data <= {load_entry[11], load_step, load_entry[10:0]};
+    if (output_open) begin
+      spike_data <= skid_valid ? skid_data : take_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_open && take) begin
+      skid_data <= take_word;
     end
   end
 
@@ -117,11 +142,16 @@ module spike_queue (
   // Spike count
   // ==========================================================================
 
+  // Counted a cycle after the handshake, so that spike_ready stays local
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spikes_sent <= '0;
-    end else if (sent && !spike_data[31]) begin
-      spikes_sent <= spikes_sent + 32'd1;
+      spike_sent_q <= 1'b0;
+      spikes_sent  <= '0;
+    end else begin
+      spike_sent_q <= spike_valid && spike_ready && !spike_data[31];
+      if (spike_sent_q) begin
+        spikes_sent <= spikes_sent + 32'd1;
+      end
     end
   end
 
