@@ -289,7 +289,7 @@ The host writes coefficient sets into STAGE, which the core never reads. A
 COMMAND write with APPLY copies all four staging sets into the applied sets
 in one cycle and marks a parameter load due. A COMMAND write with RESEED
 marks a seed load due, with the lane seeds made from SEED_HI and SEED_LO as
-they stand when the load runs. Both bits may be set in one write. The loads
+they stand when the RESEED takes effect. Both bits may be set in one write. The loads
 run between phases (specification, section 9).
 
 A COMMAND write that sets APPLY or RESEED is held while the core is in reset
@@ -312,17 +312,19 @@ The index increments modulo 1024.
 * Writes. WIN_DATA0 to WIN_DATA2 are plain registers. A write to WIN_DATA3
   stores it and commits {WIN_DATA3, WIN_DATA2, WIN_DATA1, WIN_DATA0} to the
   target, then increments the index.
-* Reads. A read of WIN_DATA0 fetches the target word into a read buffer and
-  returns its bits 31:0. Reads of WIN_DATA1 to WIN_DATA3 return bits of the
-  read buffer, and a read of WIN_DATA3 increments the index. These three reads
-  never access the core and always answer OKAY. The values written into the
-  WIN_DATA registers cannot be read back.
+* Reads. The WIN_DATA registers are also the read buffer. A read of
+  WIN_DATA0 fetches the target word into all four and returns its bits 31:0.
+  Reads of WIN_DATA1 to WIN_DATA3 return the registers as they stand, and a
+  read of WIN_DATA3 increments the index. These three reads never access the
+  core and always answer OKAY.
 
 A commit or fetch is served only while the core is idle, that is out of
 reset, with its post-reset clear done, no phase running, no write-back in
 flight, no parameter or seed load due or running, and no row beat waiting in
-the FIFO or being accumulated. Otherwise it answers SLVERR and has no effect.
-WIN_DATA3, the read buffer and the index then keep their values. An accepted
+the FIFO or being accumulated. Otherwise it answers SLVERR and nothing is
+committed or fetched: a refused fetch returns 0 and leaves the four registers
+as they were, a refused commit still stores the written value in WIN_DATA3,
+and the index keeps its value. An accepted
 commit or fetch delays a phase start and row accumulation until it has
 finished.
 
@@ -465,8 +467,9 @@ AXI slave         handshakes complete, window accesses answer  no handshake comp
 ``axi_phase``     runs                                         runs
 ================  ===========================================  ============================
 
-While both domains are in reset, ``axi_clk`` stops low and ``axi_phase`` is
-0.
+While both domains are in reset, the divider holds its clock gate open, so
+``axi_clk`` runs at the core rate and the register block takes its
+synchronous reset. ``axi_phase`` is then 1.
 
 A domain leaves reset on the fourth edge of its own clock after its port is
 released, or the fifth if the release falls within the setup window of the

@@ -572,12 +572,14 @@ The AXI master needs the phase of ``axi_clk``. The divider register drives
 the output ``axi_phase``, which is 1 in the core cycle that ends on a rising
 edge of ``axi_clk`` (interface, section 1.3).
 
-The divider register is reset only while both reset ports are asserted. It
+The divider register is held only while both reset ports are asserted. It
 keeps running through a reset of either domain alone, so ``axi_clk`` neither
-stops nor runs at the core rate while the core is in reset. Its reset
-condition is taken through a synchroniser on ``clk`` and is released as soon
-as either port is released, so the AXI domain's synchroniser always has
-clock edges to leave reset.
+stops nor runs at the core rate while only the core is in reset. While both
+are asserted the divider holds its gate open, because the register block
+needs clock edges to take its synchronous reset. The condition is taken
+through a synchroniser on ``clk`` and is released as soon as either port is
+released, so the AXI domain's synchroniser always has clock edges to leave
+reset.
 
 10.2 Modes
 ----------
@@ -768,6 +770,8 @@ rows              row framing, ``row_last`` errors, FIFO wrap, rows around
 params            staging, APPLY and RESEED around ticks and loads
 window            memory window accesses while idle and while not idle
 review_cases      the directed cases of the design review
+arithmetic        exp and log arguments over the whole range and next to
+                  rounding ties, on every lane
 ================  ==========================================================
 
 The bench prints the following figures. The first two are held to the

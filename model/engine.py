@@ -167,8 +167,7 @@ class Engine:
         self.row_error = False
 
     # A load or reseed that is already due survives an AXI reset alone,
-    # because its flag sits in the core domain. A due reseed then takes
-    # the reset SEED value, since SEED is read when the load runs.
+    # because its flag and the SEED value it took sit in the core domain.
     def axi_reset(self):
         self._stage = [[0] * SET_WORDS for _ in range(SETS)]
         self._seed = SEED_RESET
@@ -207,7 +206,10 @@ class Engine:
     def seed(self):
         return self._seed
 
+    # RESEED takes the SEED value of the moment it is accepted; the lanes
+    # are loaded from it before the next phase.
     def reseed(self):
+        self._reseed_seed = self._seed
         self._reseed_due = True
 
     def lane_state(self, lane):
@@ -270,7 +272,7 @@ class Engine:
             self._load_tiles()
             self._load_due = False
         if self._reseed_due:
-            self._load_seeds()
+            self._load_seeds(self._reseed_seed)
             self._reseed_due = False
 
         words = []
@@ -303,8 +305,9 @@ class Engine:
     def _load_tiles(self):
         self._tile_sets = [ParameterSet.from_words(words) for words in self._applied]
 
-    def _load_seeds(self):
-        self._lanes = [Xorshift64(state) for state in lane_seeds(self._seed)]
+    def _load_seeds(self, seed=None):
+        seed = self._seed if seed is None else seed
+        self._lanes = [Xorshift64(state) for state in lane_seeds(seed)]
 
     @staticmethod
     def _check_index(index, size):
