@@ -14,7 +14,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import explog  # noqa: E402
 from model.engine import Engine, neuron_record, poisson_record  # noqa: E402
-from model.fixed import clamp, mul, rne, sub  # noqa: E402
+from model.fixed import add, clamp, mul, rne, sub  # noqa: E402
+from model.xorshift import MASK64, SEED_MIX, advance, lane_seed  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 MAGIC = 0x4E454231
@@ -470,6 +471,17 @@ ARITHMETIC_MEAN = [16, 16, 32, 8]
 ARITHMETIC_STEPS = 32
 LN2_RAW = math.log(2.0) * 32768
 
+# Arguments whose result is one LSB from a tie and whose W recurrence takes
+# the digit pair (+1, -1) with the late carry running past bit 1. A bit-level
+# run of the carry-save recurrence shows these five as the only arguments in
+# the clamped range where that carry changes the rounded result.
+CARRY_TIES = [356173, 356243, 356245, 356258, 356750]
+
+# Draw steps: four wanted draws per step, two for every lane
+DRAW_STEPS = 8
+DRAWS_PER_STEP = 4
+DRAW_MEAN = 16
+
 
 # E of the exponential before its final rounding, from the same recurrence as
 # the model, so that arguments whose result sits on or next to a rounding tie
@@ -495,6 +507,77 @@ def near_ties(low, high):
     return found
 
 
+def log_unrounded(u):
+    p = u.bit_length() - 1
+    if p >= 1 and (u >> (p - 1)) & 1:
+        p += 1
+    m = u << (36 - p)
+    z = explog.wrap39((m - (1 << 36)) << 1)
+    total = 0
+    for n in range(1, 33):
+        t = z >> 34
+        d = -1 if (t >= 2 and n >= 2) else (1 if t < -2 else 0)
+        if d:
+            total = explog.wrap39(total - explog.A[n][d])
+            z = explog.wrap39(2 * (z + d * (1 << 36) + d * (z >> n)))
+        else:
+            z = explog.wrap39(2 * z)
+    return total + (p - 15) * explog.LN2
+
+
+# Draws u in [1, 32768] ordered by the distance of L + k ln2 from a tie
+def tie_draws(count):
+    distance = {}
+    for u in range(1, 32769):
+        raw = log_unrounded(u)
+        assert explog.log(u) == rne(raw, 21)
+        distance[u] = abs((raw & ((1 << 21) - 1)) - (1 << 20))
+    return sorted(distance, key=lambda u: (distance[u], u))[:count]
+
+
+def advance_times(state, times):
+    for _ in range(times):
+        state = advance(state)
+    return state
+
+
+# xorshift64 is linear over GF(2), so the top 15 bits of every draw of every
+# lane are linear in SEED. Up to four wanted draws (60 equations in 64 bits)
+# are solved at once by elimination, with the free bits taken at random. The
+# j-th draws of all lanes share one map and differ only by a constant, so the
+# wanted draws must sit at different positions j.
+def solve_seed(rng, wanted):
+    pivots = []
+    for lane, index, u in wanted:
+        images = [advance_times(1 << i, index + 1) for i in range(64)]
+        offset = advance_times(SEED_MIX * (lane + 1) & MASK64, index + 1)
+        for bit in range(49, 64):
+            mask = sum((images[i] >> bit & 1) << i for i in range(64))
+            value = ((u - 1) << 49 ^ offset) >> bit & 1
+            for pivot, pivot_mask, pivot_value in pivots:
+                if mask >> pivot & 1:
+                    mask ^= pivot_mask
+                    value ^= pivot_value
+            assert mask, "wanted draws are not independent"
+            top = mask.bit_length() - 1
+            reduced = []
+            for pivot, pivot_mask, pivot_value in pivots:
+                if pivot_mask >> top & 1:
+                    pivot_mask ^= mask
+                    pivot_value ^= value
+                reduced.append((pivot, pivot_mask, pivot_value))
+            pivots = reduced + [(top, mask, value)]
+
+    seed = rng.getrandbits(64)
+    for pivot, mask, value in pivots:
+        free = mask & ~(1 << pivot)
+        bit = value ^ bin(seed & free).count("1") & 1
+        seed = seed & ~(1 << pivot) | bit << pivot
+    for lane, index, u in wanted:
+        assert advance_times(lane_seed(seed, lane), index + 1) >> 49 == u - 1
+    return seed
+
+
 def arithmetic_sets():
     sets = []
     for set_index in range(4):
@@ -511,7 +594,7 @@ def arithmetic_arguments(rng, count, ties):
     k = rng.randrange(-15, 17)
     special = [explog.AMIN - 1, explog.AMIN, explog.AMAX, explog.AMAX + 1, 0,
                round(k * LN2_RAW), round(k * LN2_RAW) + rng.choice((-1, 1)),
-               round((k + 0.5) * LN2_RAW)] + rng.sample(ties, 24)
+               round((k + 0.5) * LN2_RAW)] + rng.sample(ties, 24) + CARRY_TIES
     values = special + [round(rng.uniform(9.4, 11.1) * 32768) for _ in range((count - len(special)) // 2)]
     values += [round(rng.uniform(-10.4, 11.1) * 32768) for _ in range(count - len(values))]
     rng.shuffle(values)
@@ -1138,6 +1221,42 @@ def arithmetic():
             top_octaves[n % 16] += argument >= round(12.5 * LN2_RAW)
         case.tick()
 
+    # Draws next to a log tie on every lane. Each goes to a record with a
+    # mean of one step, so T' = T1 - log(u) keeps every bit of the result.
+    draw_targets = tie_draws(DRAW_STEPS * DRAWS_PER_STEP)
+    pending = {lane: [draw_targets[lane], draw_targets[16 + lane]] for lane in range(16)}
+    for step in range(DRAW_STEPS):
+        firing = [[] for _ in range(16)]
+        for n in range(1024):
+            record = case.model.read_record(n)
+            if record >> 66 & 1 and sub(signed32(record), 32768) <= 0:
+                firing[n % 16].append(n)
+        wanted = []
+        checks = []
+        for lane in sorted(pending, key=lambda lane: -len(pending[lane])):
+            if len(wanted) == DRAWS_PER_STEP or not pending[lane]:
+                continue
+            for index, n in enumerate(firing[lane]):
+                taken = index in [other[1] for other in wanted]
+                if not taken and sets[case.model.read_record(n) >> 64 & 3][8] == DRAW_MEAN:
+                    u = pending[lane].pop()
+                    wanted.append((lane, index, u))
+                    checks.append((n, u))
+                    break
+        assert len(wanted) == DRAWS_PER_STEP, f"draw step {step} finds {len(wanted)} records"
+
+        seed = solve_seed(rng, wanted)
+        case.write(SEED_LO, seed & 0xFFFFFFFF)
+        case.write(SEED_HI, seed >> 32)
+        case.write(COMMAND, RESEED)
+        before = {n: signed32(case.model.read_record(n)) for n, _ in checks}
+        case.tick()
+        for n, u in checks:
+            expected = add(sub(before[n], 32768), -explog.log(u))
+            assert signed32(case.model.read_record(n)) == expected, f"record {n} misses draw {u}"
+            assert abs(expected) < 0x7FFF0000
+    assert not any(pending.values()), "every lane takes its two tie draws"
+
     # V and T must keep every result exactly, so neither may saturate
     for n in range(1024):
         assert abs(signed32(case.model.read_record(n))) < 0x7FFF0000, f"record {n} saturated"
@@ -1145,6 +1264,7 @@ def arithmetic():
         assert len(exp_arguments[lane]) > 400, f"lane {lane}: {len(exp_arguments[lane])} exp arguments"
         assert top_octaves[lane] > 100, f"lane {lane}: {top_octaves[lane]} in the top octaves"
         assert clamps[lane] == {True, False}, f"lane {lane} misses a clamp"
+        assert exp_arguments[lane].issuperset(CARRY_TIES), f"lane {lane} misses a carry tie"
         assert draws[lane] > 150, f"lane {lane}: {draws[lane]} draws"
     print(f"arithmetic: per lane at least {min(map(len, exp_arguments))} exp arguments, "
           f"{min(top_octaves)} with k >= 13, {min(draws)} draws")
