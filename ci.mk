@@ -1,0 +1,54 @@
+# ============================================================================
+# ci.mk : checks run on every landing
+# ============================================================================
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-python ci-tile-bench ci-explog ci-function-top ci-function-tile \
+        ci-early-tile ci-early-top ci-floorplan
+
+# The two function checks take longest, so they start first and the flow
+# runs beside them.
+ci: ci-function-top ci-function-tile ci-python ci-tile-bench ci-explog ci-flow \
+    ci-early-tile ci-early-top ci-floorplan
+	@echo "ci: every check passed"
+
+# ----------------------------------------------------------------------------
+# Model, tile bench and own checks
+# ----------------------------------------------------------------------------
+
+ci-python:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-tile-bench:
+	python3 tests/tile/run_tile_bench.py --build $(CI_OUT)/tile-bench
+
+ci-explog:
+	python3 tests/explog/run_explog_check.py --build $(CI_OUT)/explog
+
+# ----------------------------------------------------------------------------
+# Sign-off: lock, design, bench and mutants at both levels
+# ----------------------------------------------------------------------------
+
+ci-function-top:
+	signoff run signoff/neuron_engine.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/neuron_engine
+
+ci-function-tile:
+	signoff run signoff/neuron_tile.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/neuron_tile
+
+# ----------------------------------------------------------------------------
+# Early sign-off: the tile on its placed database, the top on its netlist
+# ----------------------------------------------------------------------------
+
+ci-early-tile: ci-flow
+	signoff run signoff/neuron_tile.toml --early $(TILE)/4_1_global_place.odb --out $(CI_OUT)/neuron_tile.early
+
+ci-early-top: synth-top
+	signoff run signoff/neuron_engine.toml --early $(SYNTH_TOP)/neuron_engine.v --out $(CI_OUT)/neuron_engine.early
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed tile
+# ----------------------------------------------------------------------------
+
+ci-floorplan: ci-flow
+	$(MAKE) floorplan-check

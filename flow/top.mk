@@ -1,0 +1,106 @@
+# ============================================================================
+# top.mk : floorplan, power grid and placement of neuron_engine
+# ============================================================================
+
+TOP        := build/neuron_engine
+TOP_REPORT := $(TOP)/reports
+TOP_SDC    := constraints/neuron_engine.func.sdc
+TILE_VIEWS ?= build/neuron_tile/views
+
+TOP_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                 $(TILE_VIEWS)/neuron_tile.lef
+TOP_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                 $(TILE_VIEWS)/neuron_tile_%CORNER%.lib
+
+TOP_ENV := MACRO_LEF="$(TOP_MACRO_LEF)" MACRO_LIBERTY="$(TOP_MACRO_LIB)" \
+           TOP_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORT)
+
+.PHONY: top top-floorplan top-pdn top-place top-check top-image floorplan-check
+
+top: top-place
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Scan flops are swapped in before the macros step, because the swap makes
+# new instances and the spine region must hold the new ones.
+top-floorplan: synth-top
+	@test -f $(TILE_VIEWS)/READY || { echo "top: no tile views in $(TILE_VIEWS)"; exit 1; }
+	@mkdir -p $(TOP_REPORT) $(TOP)/logs
+	$(STAMP) $(TOP)/2_1_init.stamp --log $(TOP)/logs/2_1_init.log \
+	  --inputs $(SYNTH_TOP)/neuron_engine.v flow/common.tcl $(TILE_VIEWS)/neuron_tile.lef \
+	    flow/top/floorplan.tcl --outputs $(TOP)/2_1_init.odb -- \
+	  env $(TOP_ENV) TOP_NETLIST=$(SYNTH_TOP)/neuron_engine.v OUT_DB=$(TOP)/2_1_init.odb \
+	  $(OPENROAD) flow/top/floorplan.tcl
+	$(STAMP) $(TOP)/2_2_scan.stamp --log $(TOP)/logs/2_2_scan.log \
+	  --inputs $(TOP)/2_1_init.odb flow/scan_swap.py --outputs $(TOP)/2_2_scan.odb -- \
+	  env ODB_IN=$(TOP)/2_1_init.odb ODB_OUT=$(TOP)/2_2_scan.odb \
+	  SCAN_ENABLE=scan_en SCAN_REPORT=$(TOP_REPORT)/scan_swap.txt \
+	  $(ODBPY) flow/scan_swap.py
+	$(STAMP) $(TOP)/2_3_macros.stamp --log $(TOP)/logs/2_3_macros.log \
+	  --inputs $(TOP)/2_2_scan.odb flow/top/macros.py --outputs $(TOP)/2_3_macros.odb -- \
+	  $(ODBPY) flow/top/macros.py $(TOP)/2_2_scan.odb $(TOP)/2_3_macros.odb
+	$(STAMP) $(TOP)/2_4_io.stamp --log $(TOP)/logs/2_4_io.log \
+	  --inputs $(TOP)/2_3_macros.odb flow/common.tcl flow/top/io.tcl --outputs $(TOP)/2_floorplan.odb -- \
+	  env $(TOP_ENV) IN_DB=$(TOP)/2_3_macros.odb OUT_DB=$(TOP)/2_floorplan.odb \
+	  $(OPENROAD) flow/top/io.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+top-pdn: top-floorplan
+	$(STAMP) $(TOP)/3_pdn.stamp --log $(TOP)/logs/3_pdn.log \
+	  --inputs $(TOP)/2_floorplan.odb flow/common.tcl flow/top/pdn.tcl --outputs $(TOP)/3_pdn.odb -- \
+	  env $(TOP_ENV) IN_DB=$(TOP)/2_floorplan.odb OUT_DB=$(TOP)/3_pdn.odb \
+	  $(OPENROAD) flow/top/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+TOP_PLACE_TCL := flow/common.tcl $(TOP_SDC) flow/top/open_placed.tcl $(TILE_VIEWS)/neuron_tile_SS.lib
+
+top-place: top-pdn
+	$(STAMP) $(TOP)/4_1_global.stamp --log $(TOP)/logs/4_1_global.log \
+	  --inputs $(TOP)/3_pdn.odb $(TOP_PLACE_TCL) flow/top/global_place.tcl \
+	  --outputs $(TOP)/4_1_global.odb -- \
+	  env $(TOP_ENV) IN_DB=$(TOP)/3_pdn.odb OUT_DB=$(TOP)/4_1_global.odb \
+	  $(OPENROAD) flow/top/global_place.tcl
+	$(STAMP) $(TOP)/4_2_detail.stamp --log $(TOP)/logs/4_2_detail.log \
+	  --inputs $(TOP)/4_1_global.odb $(TOP_PLACE_TCL) flow/top/detail_place.tcl \
+	  --outputs $(TOP)/4_2_detail.odb -- \
+	  env $(TOP_ENV) IN_DB=$(TOP)/4_1_global.odb OUT_DB=$(TOP)/4_2_detail.odb \
+	  $(OPENROAD) flow/top/detail_place.tcl
+	$(STAMP) $(TOP)/4_3_timing.stamp --log $(TOP)/logs/4_3_timing.log \
+	  --inputs $(TOP)/4_2_detail.odb $(TOP_PLACE_TCL) flow/report.tcl flow/top/repair_timing.tcl \
+	  --outputs $(TOP)/4_place.odb -- \
+	  env $(TOP_ENV) IN_DB=$(TOP)/4_2_detail.odb OUT_DB=$(TOP)/4_place.odb \
+	  $(OPENROAD) flow/top/repair_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+
+top-check: top-place
+	$(ODBPY) flow/check_floorplan.py --level top $(TOP)/4_place.odb
+
+# CI places the tile only. The check of the top runs when its placement is
+# in the build folder, and says so when it is not.
+floorplan-check:
+	env FLOORPLAN_DB=$(TILE)/4_1_global_place.odb python3 -m pytest -q tests/floorplan
+	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/4_1_global_place.odb
+	@if [ -f $(TOP)/4_place.odb ]; then \
+	  $(ODBPY) flow/check_floorplan.py --level top $(TOP)/4_place.odb; \
+	else \
+	  echo "floorplan-check: $(TOP)/4_place.odb not built, top not checked"; \
+	fi
+
+top-image: top-place
+	@rm -f $(TOP)/neuron_engine_place.png
+	env QT_QPA_PLATFORM=offscreen IN_DB=$(TOP)/4_place.odb OUT_PNG=$(CURDIR)/$(TOP)/neuron_engine_place.png \
+	  openroad -no_init -no_splash -gui flow/top/image.tcl > $(TOP)/logs/image.log 2>&1
+	@test -s $(TOP)/neuron_engine_place.png || { tail -5 $(TOP)/logs/image.log; exit 1; }
