@@ -300,7 +300,7 @@ class Engine:
         self.step = (self.step + 1) & STEP_MASK
         return words
 
-    # --- helpers ------------------------------------------------------------
+    # --- internals -----------------------------------------------------------
 
     def _load_tiles(self):
         self._tile_sets = [ParameterSet.from_words(words) for words in self._applied]

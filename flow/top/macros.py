@@ -117,7 +117,7 @@ if west_gap < MIN_WEST_GAP:
     fail(f"west region of {west_w:.2f} um leaves {west_gap:.2f} um before the tiles")
 
 # ----------------------------------------------------------------------------
-# Placement helpers
+# Placement functions
 # ----------------------------------------------------------------------------
 
 
