@@ -54,11 +54,12 @@ foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
 puts "Vt recovery: [expr {max($excess, 0)}] of [llength $ranked] SLVT cells to RVT"
 
 # RVT cells drive less, so slew and capacitance are repaired again before
-# the margin is restored, with scan_en released as in repair_design.tcl.
+# the margin is restored, with the test controls released as in
+# repair_design.tcl.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 
 # ----------------------------------------------------------------------------

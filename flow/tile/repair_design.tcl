@@ -11,12 +11,13 @@ set_parasitics
 
 estimate_parasitics -placement
 
-# The functional constraints hold scan_en at 0, and repair_design leaves a
-# constant net alone, so the enable of every scan flop would stay one
-# unbuffered net. It is released for the repair and held again after it.
-unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en and test_mode at 0, and
+# repair_design leaves a constant net alone, so the enable of every scan flop
+# and the reset bypass select would stay unbuffered. Both are released for
+# the repair and held again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # New buffers join the supply rules stored with the grid.
 global_connect
