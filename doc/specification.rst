@@ -57,9 +57,12 @@ levels add, which is why the budget is shared out.
 --------------
 
 ``LANES`` is 2 or 3. It is chosen from the first synthesis of the tile so that
-the tile comes nearest to 22,000 cells, and the cell counts of both levels and
-the choice are recorded in this section. Until then every figure in this
-document assumes two lanes.
+the tile comes nearest to 22,000 cells. The first synthesis (run S1) gave
+54,287 cells for a two-lane tile, of which the exp/log unit takes about
+12,000 a lane, and 27,202 cells for the top's own logic. Three lanes would
+give about 80,000, so ``LANES`` is 2, and every figure in this document is for
+two lanes. Both levels exceed the plan's estimates (22,000 and 16,000), and
+the whole engine holds about 461,000 cells against the planned 192,000.
 
 Three lanes need 24 records every 20 cycles. The top described here issues
 and collects one record a cycle and reports one neuron per spike word, so it
@@ -646,9 +649,25 @@ value.
 11 Physical design
 ==================
 
-The figures here are first estimates from 0.13 um2 per cell. The outlines are
-set again from the first synthesis, and each level's die and core are
-recorded here when the RTL is frozen.
+The tables of sections 11.1 and 11.2 give the plan's estimates from 0.13 um2
+per cell. The outlines were set again from the first synthesis, as given in
+the following table (runs T1 and P2), and each level's die and core are
+recorded here again when the RTL is frozen.
+
+=========  ============================  ============================  ===========
+Level      Core                          Die                           Utilization
+=========  ============================  ============================  ===========
+Tile       88.128 x 114.750 um (1.302)   92.448 x 119.070 um           57.9%
+Top        559.872 x 349.920 um (1.600)  564.192 x 354.240 um          51.7%
+=========  ============================  ============================  ===========
+
+The tile's outline follows from its 5,853 um2 of cells at 58% and 1.3:1, with
+a margin of 2.16 um on each side. The top's follows from 88,060 um2 of tiles,
+9,831 um2 of SRAMs and about 3,400 um2 of cells at 52% and 1.6:1. From west to
+east it holds a 150.08 um region of SRAMs and logic, the tile array of
+399.79 um with channels of 9.94 to 10.37 um, and a 10 um east strip; from
+south to north a 35.89 um margin, a tile row, the 40 um spine, a tile row and
+a 35.89 um margin.
 
 11.1 Tile
 ---------

@@ -37,14 +37,14 @@ clock gates stay as they are.
 
 The slack after each stage is given in the following table.
 
-=============================  ========  ========  ===========  ======
-Stage                          WNS       TNS       SLVT share   Cells
-=============================  ========  ========  ===========  ======
-Global placement               +71.4 ps  0         33.8%        54,287
-Repair design                  +71.4 ps  0         33.8%
-Detailed placement             +68.5 ps  0         33.8%
-Setup repair and SLVT recovery +43.8 ps  0         25.9%        54,377
-=============================  ========  ========  ===========  ======
+================================  ========  ========  ===========  ======
+Stage                             WNS       TNS       SLVT share   Cells
+================================  ========  ========  ===========  ======
+Global placement                  +71.4 ps  0         33.8%        54,287
+Repair design                     +71.4 ps  0         33.8%
+Detailed placement                +68.5 ps  0         33.8%
+Setup repair and SLVT recovery    +43.8 ps  0         25.9%        54,377
+================================  ========  ========  ===========  ======
 
 The last stage swaps the SLVT cells with the most slack to RVT until a quarter
 of the cells are SLVT, then repairs setup with a 40 ps margin. The Vt mix
@@ -62,12 +62,18 @@ through the candidate adders to ``u_explog.z_q``::
    :width: 320px
 
 In the picture the parameter store (orange) sits on the west edge beside its
-pins and the two lanes (green and purple) share the middle. An earlier run,
-on the RTL before the adder rewrite, fenced the two lanes side by side and the parameter
-store along the north edge, as the plan draws them: legalization failed at
+pins and the two lanes (green and purple) share the middle. An earlier run (T0), on the RTL before the adder
+rewrite, fenced the two lanes side by side and the parameter store along the
+north edge, as the plan draws them: legalization failed at
 the default displacement (DPL-0017), and with a larger displacement the wire
 length rose by 114%. The fences were dropped, since timing closes without
 them.
+
+Run T2 (commit ``7d7276b``) repeats T1 with ``scan_en`` and ``test_mode``
+released during electrical repair, so that the scan enable gets a buffer
+tree (3,000 slew failures before). Its timing is the same, +43.8 ps, with
+54,618 cells, 71.2% RVT and 25.9% SLVT, and 61.5% utilization; 19 slew
+failures of up to 37 ps are left. The picture above is of T2.
 
 3 Not checked
 =============

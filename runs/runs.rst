@@ -1,0 +1,31 @@
+..
+   ============================================================================
+   runs.rst : table of the flow runs
+   ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in the following table, failed
+ones too. Timing is setup at SS with ideal clocks, 5% derate and 40 ps
+uncertainty; hold is the worst hold slack at SS before any hold repair.
+Stages that a run did not reach are marked with a dash. The records give the
+reports, the causes and the fixes.
+
+=====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
+Run    Commit     Level   Stage reached       WNS        TNS           Hold      Overflow  DRC    Area                     Record
+=====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
+S1     f9e9ec3    tile    synthesis           +395 ps    0             -         -         -      53,294 cells             ``tile-synthesis.rst``
+S1     508516c    tile    synthesis           -          -             -         -         -      54,287 cells             ``tile-synthesis.rst``
+T0     before     tile    placement, fenced   -          -             -         -         -      legalization failed      ``tile-place.rst``
+       f9e9ec3
+T1     508516c    tile    placement           +43.8 ps   0             -         -         -      54,377 cells, 60.8%      ``tile-place.rst``
+T2     7d7276b    tile    placement           +43.8 ps   0             -         -         -      54,618 cells, 61.5%      ``tile-place.rst``
+P1     c2307cb    top     placement           -185.0 ps  -20,822 ps    +52 ps    -         -      28,283 cells             ``top-place.rst``
+P2     43cf912    top     placement           -7.4 ps    -25.1 ps      +52 ps    -         -      30,593 cells, 52.4%      ``top-place.rst``
+P3     7d7276b    top     placement           -7.4 ps    -36.3 ps      +52 ps    -         -      31,139 cells, 52.4%      ``top-place.rst``
+=====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
+
+Area is the count of standard cells after the stage (tiles and SRAMs apart at
+the top) and the utilization of the core where it was measured.

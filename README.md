@@ -1,0 +1,108 @@
+# Neuron update engine
+
+The neuron update engine is the per-core block of a 144-core spiking neural
+network processor that updates 1,024 adaptive exponential integrate-and-fire
+neurons and Poisson sources at every time step. Sixteen update lanes, each
+with a shift-and-add exp/log unit, a pipelined 32x16 multiplier and a xorshift
+generator, sit in eight hardened `neuron_tile` partitions. The top,
+`neuron_engine`, holds the eight SRAMs, the synaptic row port, the time-step
+sequencer, the spike port and the AXI4-Lite register block. It is built on the
+ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+![Placed top level](runs/img/neuron_engine_place.png)
+
+## Targets and results
+
+The figures come from commit `7d7276b` and the runs named in the last column
+(records and the run table in `runs/`). The design is **not signed off**.
+Both levels stop at placement, and `signoff` has so far judged the function
+(lock, design, bench and mutants) and, in early runs, the constraints and
+taps.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 16 updates in 20 cycles | `cycles_per_round` 20 | bench `+test=workload` |
+| Latency, read to spike | at most 40 cycles | 38 on every lane, type and set | bench `+test=workload` |
+| Tile placed WNS at SS, 1.25 ns | no worse than -62 ps | +43.8 ps, TNS 0 | T2 |
+| Top placed WNS at SS, 1.25 ns | no worse than -62 ps | -7.4 ps, TNS -36.3 ps | P3 |
+| Vt mix, tile (placed) | SLVT at most 35%, RVT at least 30% | 25.9% SLVT, 71.2% RVT | T2 |
+| Vt mix, top (placed) | SLVT at most 35%, RVT at least 30% | 5.8% SLVT, 78.9% RVT | P3 |
+| Tile cells | plan 22,000 | 54,287 after synthesis | S1 |
+| Top own cells | plan 16,000 | 27,202 after synthesis | P3 |
+| Tile outline | 1.3:1 at 58% | die 92.448 x 119.070 um, 1.302:1, 57.9% | T2 |
+| Top outline | 1.6:1 at 52% | die 564.192 x 354.240 um, 1.600:1, 51.7% | P3 |
+| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P3 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI |
+| Mutants caught, tile | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI |
+
+Timing is at SS with ideal clocks, 5% derate and 40 ps uncertainty. The SRAMs
+have a typical view only, so every slow-corner figure on an SRAM path is an
+estimate made with a 10% derate. Hold has not been repaired or signed yet.
+
+## What is closed and what is open
+
+Closed: the specification and interface (`doc/`), the bit-exact reference
+model, the full-size RTL of both levels, the self-checking testbench with nine
+runs, an exhaustive check of the exp/log unit against the model, the
+constraints of both modes and levels, and the flow of both levels through
+placement.
+
+Open, each with its figure in `signoff/pending`:
+
+- Clock trees, routing, GDS, views from routed databases and a full `signoff`
+  run at both levels: not reached.
+- Top setup at placement: -7.4 ps on 14 endpoints, within the 62 ps allowed
+  at this stage but not closed; 5 slew failures at the top and 19 in the tile.
+- Scan chains: flops are swapped to scan flops at both levels, the chains are
+  not stitched, and no scan shift simulation exists yet.
+- Own scripts still to write: flat timing across the hierarchy, the
+  four-state simulation and a Vt-mix check (the flow reports the mix).
+- Size: 54,287 cells a tile and 27,202 in the top after synthesis, against
+  the plan's 22,000 and 16,000 (about 461,000 cells in all against 192,000).
+  The locked size bounds (1.5 times 44,000 and 32,000) hold.
+- Floorplan: 8 of the 232 mid-spine registers leave the spine region in
+  detailed placement, and the register block is not held to the south edge.
+- The nine bench runs take 72 s together, against the 40 s that `signoff`
+  advises for gate simulation and mutants.
+- Four of the tile's mutant survivors change no output for any input that the
+  exp/log unit can receive, by an emulation of the unit; this is not proved.
+
+## Building and testing
+
+The test command is `make -j 4 ci`. It runs the model's tests, the tile's unit
+bench, the exhaustive exp/log check, `signoff run --only lock,design,bench,mutants`
+at both levels, the tile's flow through global placement with its checks,
+`signoff run --early` on both levels, and the floorplan and scan check.
+
+| Command | What it does |
+|---|---|
+| `make -j 4 ci` | every check above, four at a time |
+| `make tile-views` | tile synthesis, floorplan, grid, placement and its LEF and Liberty views |
+| `make top-place` | top synthesis, floorplan, grid and placement on the tile's views |
+| `make floorplan-check` | floorplan and scan targets of the placed databases |
+
+The build folder `build/` is made on first use. Every stage writes its
+database there and is redone only when the content of its inputs changes.
+
+## Tools
+
+The project needs these tools, installed on the machine:
+
+- `signoff` 1.6d, the sign-off command. Only its SIGNOFF PASS signs a level off.
+- OpenROAD 26Q2 with OpenSTA, Yosys 0.69 with `read_slang`, Verilator 5.046.
+- Python 3.11 with NumPy and pytest (`.ci/run` installs pytest).
+- The ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module a file |
+| `tb/` | top-level testbench and the behavioural SRAM models |
+| `model/` | bit-exact reference model (Python) |
+| `tests/` | case files and their generator, model tests, tile bench, exp/log check, floorplan check test |
+| `constraints/` | SDC per level and mode |
+| `flow/` | synthesis, floorplan, grid, placement and view scripts |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface and design review |
+| `runs/` | run table and records |
