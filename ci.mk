@@ -5,12 +5,12 @@
 CI_OUT := build/ci
 
 .PHONY: ci ci-python ci-tile-bench ci-explog ci-function-top ci-function-tile \
-        ci-early-tile ci-early-top ci-floorplan
+        ci-early-tile ci-early-top ci-floorplan ci-vtmix
 
 # The two function checks take longest, so they start first and the flow
 # runs beside them.
 ci: ci-function-top ci-function-tile ci-python ci-tile-bench ci-explog ci-flow \
-    ci-early-tile ci-early-top ci-floorplan
+    ci-early-tile ci-early-top ci-floorplan ci-vtmix
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -52,3 +52,12 @@ ci-early-top: synth-top
 
 ci-floorplan: ci-flow
 	$(MAKE) floorplan-check
+
+# ----------------------------------------------------------------------------
+# Vt mix of the placed tile
+# ----------------------------------------------------------------------------
+
+# CI stops at global placement, before the SLVT recovery, so this holds the
+# mix that synthesis leaves; the bad-input case runs with it.
+ci-vtmix: ci-flow
+	env VTMIX_DB=$(TILE)/4_1_global_place.odb VTMIX_LEVEL=tile python3 -m pytest -q -p no:cacheprovider tests/vtmix

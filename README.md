@@ -55,8 +55,8 @@ Open, each with its figure in `signoff/pending`:
   at this stage but not closed; 5 slew failures at the top and 19 in the tile.
 - Scan chains: flops are swapped to scan flops at both levels, the chains are
   not stitched, and no scan shift simulation exists yet.
-- Own scripts still to write: flat timing across the hierarchy, the
-  four-state simulation and a Vt-mix check (the flow reports the mix).
+- Own scripts still to write: flat timing across the hierarchy and the
+  four-state simulation.
 - Size: 54,287 cells a tile and 27,202 in the top after synthesis, against
   the plan's 22,000 and 16,000 (about 461,000 cells in all against 192,000).
   The locked size bounds (1.5 times 44,000 and 32,000) hold.
@@ -72,7 +72,8 @@ Open, each with its figure in `signoff/pending`:
 The test command is `make -j 4 ci`. It runs the model's tests, the tile's unit
 bench, the exhaustive exp/log check, `signoff run --only lock,design,bench,mutants`
 at both levels, the tile's flow through global placement with its checks,
-`signoff run --early` on both levels, and the floorplan and scan check.
+`signoff run --early` on both levels, the floorplan and scan check, and the
+Vt-mix check (`flow/check_vt_mix.py`) on the placed tile.
 
 | Command | What it does |
 |---|---|
@@ -80,6 +81,7 @@ at both levels, the tile's flow through global placement with its checks,
 | `make tile-views` | tile synthesis, floorplan, grid, placement and its LEF and Liberty views |
 | `make top-place` | top synthesis, floorplan, grid and placement on the tile's views |
 | `make floorplan-check` | floorplan and scan targets of the placed databases |
+| `openroad -python -no_splash -exit flow/check_vt_mix.py --level top build/neuron_engine/4_place.odb` | Vt mix of a placed level |
 
 The build folder `build/` is made on first use. Every stage writes its
 database there and is redone only when the content of its inputs changes.
