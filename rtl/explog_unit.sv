@@ -18,8 +18,7 @@ module explog_unit
   // Carry-save and late carry adders
   // ==========================================================================
 
-  // Unpacked, so that the simulator keeps the two words apart
-  typedef struct {
+  typedef struct packed {
     logic [41:0] sum;
     logic [41:0] carry;
   } wide_t;

@@ -94,7 +94,7 @@ module multiplier_32x16 (
     end
   end
 
-  typedef struct {
+  typedef struct packed {
     logic [47:0] sum;
     logic [47:0] carry;
   } pair_t;

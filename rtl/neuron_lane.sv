@@ -194,7 +194,11 @@ module neuron_lane (
 
   logic [31:0] issue_params [9];
 
-  assign issue_params = parameters[issue_set];
+  always_comb begin
+    for (int word = 0; word < 9; word++) begin
+      issue_params[word] = parameters[issue_set][word];
+    end
+  end
 
   // Operands: sub(V, V_T), sub(I, w), sub(E_L, V), sub(V, E_L), w, e or -g
   always_comb begin

@@ -55,8 +55,7 @@ Open, each with its figure in `signoff/pending`:
   at this stage but not closed; 5 slew failures at the top and 19 in the tile.
 - Scan chains: flops are swapped to scan flops at both levels, the chains are
   not stitched, and no scan shift simulation exists yet.
-- Own scripts still to write: flat timing across the hierarchy and the
-  four-state simulation.
+- Own script still to write: flat timing across the hierarchy.
 - Size: 54,287 cells a tile and 27,202 in the top after synthesis, against
   the plan's 22,000 and 16,000 (about 461,000 cells in all against 192,000).
   The locked size bounds (1.5 times 44,000 and 32,000) hold.
@@ -72,8 +71,10 @@ Open, each with its figure in `signoff/pending`:
 The test command is `make -j 4 ci`. It runs the model's tests, the tile's unit
 bench, the exhaustive exp/log check, `signoff run --only lock,design,bench,mutants`
 at both levels, the tile's flow through global placement with its checks,
-`signoff run --early` on both levels, the floorplan and scan check, and the
-Vt-mix check (`flow/check_vt_mix.py`) on the placed tile.
+`signoff run --early` on both levels, the floorplan and scan check, the
+Vt-mix check (`flow/check_vt_mix.py`) on the placed tile, and a four-state
+Icarus run of both levels after reset (`tests/fourstate`), in which no
+control output may be unknown.
 
 | Command | What it does |
 |---|---|
