@@ -31,14 +31,14 @@ ci-fourstate:
 	python3 -m pytest -q -p no:cacheprovider tests/fourstate
 
 # ----------------------------------------------------------------------------
-# Sign-off: lock, design, bench and mutants at both levels
+# Sign-off: lock, design, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
 
 ci-function-top:
-	signoff run signoff/neuron_engine.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/neuron_engine
+	signoff run signoff/neuron_engine.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/neuron_engine
 
 ci-function-tile:
-	signoff run signoff/neuron_tile.toml -j 6 --only lock,design,bench,mutants --out $(CI_OUT)/neuron_tile
+	signoff run signoff/neuron_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/neuron_tile
 
 # ----------------------------------------------------------------------------
 # Early sign-off: the tile on its placed database, the top on its netlist

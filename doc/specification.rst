@@ -651,23 +651,23 @@ value.
 
 The tables of sections 11.1 and 11.2 give the plan's estimates from 0.13 um2
 per cell. The outlines were set again from the first synthesis, as given in
-the following table (runs T1 and P2), and each level's die and core are
+the following table (runs T3 and P4), and each level's die and core are
 recorded here again when the RTL is frozen.
 
 =========  ============================  ============================  ===========
 Level      Core                          Die                           Utilization
 =========  ============================  ============================  ===========
-Tile       88.128 x 114.750 um (1.302)   92.448 x 119.070 um           57.9%
-Top        559.872 x 349.920 um (1.600)  564.192 x 354.240 um          51.7%
+Tile       88.128 x 114.480 um (1.299)   92.448 x 118.800 um           58.0%
+Top        556.416 x 347.760 um (1.600)  560.736 x 352.080 um          52.3%
 =========  ============================  ============================  ===========
 
-The tile's outline follows from its 5,853 um2 of cells at 58% and 1.3:1, with
-a margin of 2.16 um on each side. The top's follows from 88,060 um2 of tiles,
+The tile's outline follows from its 5,851 um2 of cells at 58% and 1.3:1, with
+a margin of 2.16 um on each side. The top's follows from 87,860 um2 of tiles,
 9,831 um2 of SRAMs and about 3,400 um2 of cells at 52% and 1.6:1. From west to
-east it holds a 150.08 um region of SRAMs and logic, the tile array of
-399.79 um with channels of 9.94 to 10.37 um, and a 10 um east strip; from
-south to north a 35.89 um margin, a tile row, the 40 um spine, a tile row and
-a 35.89 um margin.
+east it holds a 146.62 um region of SRAMs and logic, the tile array of
+399.79 um with channels of 9.94 to 10.37 um, and a 10 um east strip. From
+south to north it holds a 35.08 um margin, a tile row, the 40 um spine, a
+tile row and a 35.08 um margin.
 
 11.1 Tile
 ---------

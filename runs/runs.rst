@@ -25,6 +25,8 @@ T2     7d7276b    tile    placement           +43.8 ps   0             -        
 P1     c2307cb    top     placement           -185.0 ps  -20,822 ps    +52 ps    -         -      28,283 cells             ``top-place.rst``
 P2     43cf912    top     placement           -7.4 ps    -25.1 ps      +52 ps    -         -      30,593 cells, 52.4%      ``top-place.rst``
 P3     7d7276b    top     placement           -7.4 ps    -36.3 ps      +52 ps    -         -      31,139 cells, 52.4%      ``top-place.rst``
+T3     deabf6a    tile    placement           +42.8 ps   0             -         -         -      54,740 cells, 61.5%      ``tile-place.rst``
+P4     deabf6a    top     placement           -1.7 ps    -1.7 ps       +51 ps    -         -      30,862 cells, 53.0%      ``top-place.rst``
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -73,7 +73,15 @@ Run T2 (commit ``7d7276b``) repeats T1 with ``scan_en`` and ``test_mode``
 released during electrical repair, so that the scan enable gets a buffer
 tree (3,000 slew failures before). Its timing is the same, +43.8 ps, with
 54,618 cells, 71.2% RVT and 25.9% SLVT, and 61.5% utilization; 19 slew
-failures of up to 37 ps are left. The picture above is of T2.
+failures of up to 37 ps are left.
+
+Run T3 (commit ``deabf6a``) repeats T2 after the RTL change that lets Icarus
+build the tile (packed carry-save pairs, the lane's parameter copy in a
+loop). Synthesis gives 54,425 cells and the floorplan a core of
+88.128 x 114.480 um and a die of 92.448 x 118.800 um at 58.0%. Placed WNS is
++42.8 ps with TNS 0, on 54,740 cells (72.2% RVT, 2.1% LVT, 25.7% SLVT) at
+61.5% utilization, and 15 slew failures of up to 30 ps are left. The picture
+above is of T3.
 
 3 Not checked
 =============

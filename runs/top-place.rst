@@ -4,7 +4,7 @@
    ============================================================================
 
 ========================
-Runs P1 to P3: top level
+Runs P1 to P4: top level
 ========================
 
 The top was carried through synthesis (tiles and SRAMs as black boxes),
@@ -54,6 +54,7 @@ Run    Change                       WNS         TNS           Fails  Vt R/L/SL
 P1     first run, RTL of c2307cb    -185.0 ps   -20,822 ps    203    78.9/13.0/8.1
 P2     spike port skid register     -7.4 ps     -25.1 ps      8      79.3/14.8/5.9
 P3     scan_en, test_mode buffered  -7.4 ps     -36.3 ps      14     78.9/15.3/5.8
+P4     tile of T3, commit deabf6a   -1.7 ps     -1.7 ps       1      79.6/14.7/5.8
 =====  ===========================  ==========  ============  =====  =============
 
 P1 failed from ``spike_ready``, which has 625 ps of outside delay, through
@@ -92,9 +93,16 @@ utilization of 52.4%.
 3 Not checked
 =============
 
-Hold (52 ps of slack before any repair, ideal clocks), the clock tree,
+P4 repeats P3 on the tile of run T3, whose die is 0.27 um shorter, so the
+top's core becomes 556.416 x 347.760 um (die 560.736 x 352.080 um, 52.3% at
+the floorplan, 53.0% placed) with a west region of 146.62 um and north and
+south margins of 35.08 um. One endpoint fails, by 1.7 ps, from the skid
+register to the step number in the spike queue, and 7 slew failures of up
+to 317 ps are left on long wire buffers. The picture above is of P4.
+
+Hold (51 ps of slack before any repair, ideal clocks), the clock tree,
 routing, IR drop and the scan chains were not run. The floorplan check (``flow/check_floorplan.py``) fails
-one item: 8 of the 232 mid-spine registers leave the spine region when the
+one item: 8 of the 232 mid-spine registers (14 in P4) leave the spine region when the
 detailed placer legalizes them, because the region guides global placement
 only (detailed placement stalled with it). The register block is left to the
 placer and does not lie along the south edge as the plan draws it.

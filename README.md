@@ -13,25 +13,27 @@ ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ## Targets and results
 
-The figures come from commit `7d7276b` and the runs named in the last column
+The figures come from commit `deabf6a` and the runs named in the last column
 (records and the run table in `runs/`). The design is **not signed off**.
 Both levels stop at placement, and `signoff` has so far judged the function
-(lock, design, bench and mutants) and, in early runs, the constraints and
-taps.
+(lock, design, bench, coverage and mutants) and, in early runs, the
+constraints and taps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 updates in 20 cycles | `cycles_per_round` 20 | bench `+test=workload` |
 | Latency, read to spike | at most 40 cycles | 38 on every lane, type and set | bench `+test=workload` |
-| Tile placed WNS at SS, 1.25 ns | no worse than -62 ps | +43.8 ps, TNS 0 | T2 |
-| Top placed WNS at SS, 1.25 ns | no worse than -62 ps | -7.4 ps, TNS -36.3 ps | P3 |
-| Vt mix, tile (placed) | SLVT at most 35%, RVT at least 30% | 25.9% SLVT, 71.2% RVT | T2 |
-| Vt mix, top (placed) | SLVT at most 35%, RVT at least 30% | 5.8% SLVT, 78.9% RVT | P3 |
-| Tile cells | plan 22,000 | 54,287 after synthesis | S1 |
-| Top own cells | plan 16,000 | 27,202 after synthesis | P3 |
-| Tile outline | 1.3:1 at 58% | die 92.448 x 119.070 um, 1.302:1, 57.9% | T2 |
-| Top outline | 1.6:1 at 52% | die 564.192 x 354.240 um, 1.600:1, 51.7% | P3 |
-| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P3 |
+| Tile placed WNS at SS, 1.25 ns | no worse than -62 ps | +42.8 ps, TNS 0 | T3 |
+| Top placed WNS at SS, 1.25 ns | no worse than -62 ps | -1.7 ps, TNS -1.7 ps | P4 |
+| Vt mix, tile (placed) | SLVT at most 35%, RVT at least 30% | 25.7% SLVT, 72.2% RVT | T3 |
+| Vt mix, top (placed) | SLVT at most 35%, RVT at least 30% | 5.8% SLVT, 79.6% RVT | P4 |
+| Tile cells | plan 22,000 | 54,425 after synthesis | T3 |
+| Top own cells | plan 16,000 | 27,202 after synthesis | P4 |
+| Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, 1.299:1, 58.0% | T3 |
+| Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, 1.600:1, 52.3% | P4 |
+| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P4 |
+| Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
+| Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | CI |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI |
 | Mutants caught, tile | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | CI |
 
@@ -51,15 +53,16 @@ Open, each with its figure in `signoff/pending`:
 
 - Clock trees, routing, GDS, views from routed databases and a full `signoff`
   run at both levels: not reached.
-- Top setup at placement: -7.4 ps on 14 endpoints, within the 62 ps allowed
-  at this stage but not closed; 5 slew failures at the top and 19 in the tile.
+- Top setup at placement: -1.7 ps on one endpoint, within the 62 ps allowed
+  at this stage but not closed. 7 slew failures are left at the top and 15
+  in the tile.
 - Scan chains: flops are swapped to scan flops at both levels, the chains are
   not stitched, and no scan shift simulation exists yet.
 - Own script still to write: flat timing across the hierarchy.
-- Size: 54,287 cells a tile and 27,202 in the top after synthesis, against
-  the plan's 22,000 and 16,000 (about 461,000 cells in all against 192,000).
+- Size: 54,425 cells a tile and 27,202 in the top after synthesis, against
+  the plan's 22,000 and 16,000 (about 462,600 cells in all against 192,000).
   The locked size bounds (1.5 times 44,000 and 32,000) hold.
-- Floorplan: 8 of the 232 mid-spine registers leave the spine region in
+- Floorplan: 14 of the 232 mid-spine registers leave the spine region in
   detailed placement, and the register block is not held to the south edge.
 - The nine bench runs take 72 s together, against the 40 s that `signoff`
   advises for gate simulation and mutants.
@@ -69,7 +72,7 @@ Open, each with its figure in `signoff/pending`:
 ## Building and testing
 
 The test command is `make -j 4 ci`. It runs the model's tests, the tile's unit
-bench, the exhaustive exp/log check, `signoff run --only lock,design,bench,mutants`
+bench, the exhaustive exp/log check, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the tile's flow through global placement with its checks,
 `signoff run --early` on both levels, the floorplan and scan check, the
 Vt-mix check (`flow/check_vt_mix.py`) on the placed tile, and a four-state
