@@ -258,7 +258,7 @@ Address                 Name         Access  Reset       Domain  Content
 
 STEP reads 1 while the first phase after a core reset runs, so during a phase
 it is one more than the step number in that phase's words. A spike word is
-counted in SPIKES when it is transferred on the spike port. In STAGE and
+counted in SPIKES in the cycle after it is transferred on the spike port. In STAGE and
 APPLIED, the reserved bits 31:16 of word 8 read 0 and are not stored.
 
 5.3 Status
