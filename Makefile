@@ -17,7 +17,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 TILE_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/neuron_tile.json"))["files"]))' 2>/dev/null),$(RTL))
 
 .PHONY: all synth synth-tile synth-top tile tile-floorplan tile-pdn tile-gpl \
-        tile-place tile-views tile-check ci-flow early-tile
+        tile-place tile-cts tile-route tile-final tile-views tile-check ci-flow early-tile
 
 all: tile-views
 
@@ -115,6 +115,43 @@ tile-place: tile-gpl
 	  --inputs $(TILE)/4_place.odb flow/tile/picture.py --outputs $(TILE_REPORT)/4_place.png -- \
 	  env ODB_IN=$(TILE)/4_place.odb PICTURE=$(TILE_REPORT)/4_place.png \
 	  $(ODBPY) flow/tile/picture.py
+
+TILE_HOLD_MARGIN := 6
+TILE_CORNERS     := flow/tile/corners.tcl flow/tile/corner_report.tcl
+
+tile-cts: tile-place
+	$(STAMP) $(TILE)/5_1_cts.stamp --log $(TILE)/logs/5_1_cts.log \
+	  --inputs $(TILE)/4_place.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/tile/cts.tcl \
+	  flow/tile/supply_check.tcl --outputs $(TILE)/5_1_cts.odb -- \
+	  env $(TILE_ENV) ODB_IN=$(TILE)/4_place.odb ODB_OUT=$(TILE)/5_1_cts.odb SDC=$(TILE_SDC) \
+	  SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) $(OPENROAD) flow/tile/cts.tcl
+	$(STAMP) $(TILE)/5_1_picture.stamp --log $(TILE)/logs/5_1_picture.log \
+	  --inputs $(TILE)/5_1_cts.odb flow/tile/picture.py --outputs $(TILE_REPORT)/5_1_cts.png -- \
+	  env ODB_IN=$(TILE)/5_1_cts.odb PICTURE=$(TILE_REPORT)/5_1_cts.png \
+	  $(ODBPY) flow/tile/picture.py
+
+tile-route: tile-cts
+	$(STAMP) $(TILE)/5_2_grt.stamp --log $(TILE)/logs/5_2_global_route.log \
+	  --inputs $(TILE)/5_1_cts.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/tile/global_route.tcl \
+	  --outputs $(TILE)/5_2_grt.odb -- \
+	  env $(TILE_ENV) ODB_IN=$(TILE)/5_1_cts.odb ODB_OUT=$(TILE)/5_2_grt.odb SDC=$(TILE_SDC) \
+	  $(OPENROAD) flow/tile/global_route.tcl
+	$(STAMP) $(TILE)/5_3_route.stamp --log $(TILE)/logs/5_3_detail_route.log \
+	  --inputs $(TILE)/5_2_grt.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/tile/detail_route.tcl \
+	  --outputs $(TILE)/5_3_route.odb -- \
+	  env $(TILE_ENV) ODB_IN=$(TILE)/5_2_grt.odb ODB_OUT=$(TILE)/5_3_route.odb SDC=$(TILE_SDC) \
+	  $(OPENROAD) flow/tile/detail_route.tcl
+
+tile-final: tile-route
+	$(STAMP) $(TILE)/6_1_fill.stamp --log $(TILE)/logs/6_1_fill.log \
+	  --inputs $(TILE)/5_3_route.odb $(COMMON) flow/tile/final.tcl \
+	  --outputs $(TILE)/6_final.odb $(TILE)/6_final.def -- \
+	  env ODB_IN=$(TILE)/5_3_route.odb ODB_OUT=$(TILE)/6_final.odb DEF_OUT=$(TILE)/6_final.def \
+	  $(OPENROAD) flow/tile/final.tcl
+	$(STAMP) $(TILE)/6_2_gds.stamp --log $(TILE)/logs/6_2_gds.log \
+	  --inputs $(TILE)/6_final.def flow/tile/stream.py --outputs $(TILE)/6_final.gds -- \
+	  env DESIGN=neuron_tile DEF_IN=$(TILE)/6_final.def GDS_OUT=$(TILE)/6_final.gds \
+	  klayout -zz -r flow/tile/stream.py
 
 # ----------------------------------------------------------------------------
 # Tile views for the top

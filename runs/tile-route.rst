@@ -1,0 +1,192 @@
+..
+   ============================================================================
+   tile-route.rst : clock tree and routing of the tile
+   ============================================================================
+
+===================================
+Run T4: tile clock tree and routing
+===================================
+
+The tile was carried from its placed database (run T3) through the clock tree
+and global routing with ``make tile-cts`` and ``make tile-route``, on commit ``5c342ac`` with the
+new stages ``flow/tile/cts.tcl``, ``global_route.tcl`` and
+``detail_route.tcl``, four threads. Every stage loads SS and FF in one session
+(``flow/tile/corners.tcl``), with propagated clocks, 5% derate early and late,
+40 ps setup and 10 ps hold uncertainty. Setup is judged at SS and hold at FF.
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the mean register arrival.
+
+1 Clock tree
+============
+
+The tree is built from RVT buffers (``BUFx4`` to ``BUFx12``, ``BUFx12`` at
+the root) with the clock wires estimated on M5, and the tree builder chose
+``BUFx12`` for all but the leaf buffers. The 72 clock gates are kept
+and each gets a tree of its own below it. To match the gated branches, the
+tree builder put three ``BUFx12`` delay buffers ahead of the tree of the 349
+free registers, which adds about 115 ps of insertion at SS. The tree holds
+456 buffers (393 ``BUFx12``, 63 ``BUFx8``) in 74 trees, and 263 inverters
+and buffers as dummy loads. Its delays after timing repair are given in the
+following table.
+
+==============================  ==================  ==================
+Quantity                        SS                  FF
+==============================  ==================  ==================
+Insertion delay                 313 to 412 ps       158 to 209 ps
+Register skew                   99 ps               51 ps
+==============================  ==================  ==================
+
+The latest registers are the parameter handshake and the free-running
+registers behind the delay buffers, the earliest those behind the word
+gates of the parameter store. ``report_clock_skew -setup`` gives 227 ps at
+SS, which is the clock gate's own pin (224.8 ps) against a register
+(411.8 ps). That enable check still meets setup.
+
+.. image:: img/neuron_tile_cts.png
+   :width: 320px
+
+In the picture of the tile after the tree, the clock gates are black. They
+sit with the parameter store's words on the west edge and in the lanes.
+
+2 Timing
+========
+
+The slack after each stage is given in the following table. Hold is repaired
+against both corners with a margin of 6 ps, and setup with the 40 ps margin
+of placement.
+
+================================  ==========  ===========  ==========  ==========  ======  =====
+Stage                             SS setup    SS TNS       SS hold     FF hold     Cells   SLVT
+================================  ==========  ===========  ==========  ==========  ======  =====
+Placement (T3, ideal clocks)      +42.8 ps    0            -           -           54,740  25.7%
+Tree built, before repair         -27.9 ps    -1,278 ps    -61.2 ps    -35.6 ps
+Setup and hold repair             +38.4 ps    0            +5.3 ps     +5.8 ps     55,701  25.3%
+Global route                      -18.6 ps    -184.5 ps    +2.9 ps     +1.6 ps     55,701  25.3%
+================================  ==========  ===========  ==========  ==========  ======  =====
+
+Setup repair resized 46 cells and added 10 buffers; hold repair added 231
+``BUFx2`` at 0.3% of area. The Vt mix after the tree is 72.5% RVT (40,358),
+2.2% LVT (1,225) and 25.3% SLVT (14,118). Utilization is 63.0%.
+
+At global route 32 endpoints miss setup, the worst in lane 0's exp/log unit.
+That path launches from a free register at 412.8 ps and is captured behind
+the recurrence gate at 351 ps, so the coarse balance of gated against free
+branches costs it 62 ps::
+
+    stage 5_2_grt, corner SS
+    wns               -18.6 ps
+    tns              -184.5 ps
+    violations           32
+
+The global-route stage does not repair timing. A scratch run of the same
+stage with ``repair_timing`` inside ``global_route -start_incremental`` and
+``-end_incremental`` (setup margin 20 ps, then hold with 6 ps) reached
++19.8 ps at SS with TNS 0, and hold of +7.1 ps at SS and +7.6 ps at FF. It
+resized 117 cells (87 of them to a faster Vt) and added 10 buffers and 7
+hold buffers, with no change in wire length. The routed database below does
+not include that repair.
+
+3 Routing
+=========
+
+Signals are routed on M2 to M6 and clocks on M4 to M6. A global route of the
+placed tile at the platform's flat adjustment of 0.25 gave the use in the
+following table, with extra passes needed to clear local overflow. The lower
+two layers carry three quarters of the demand, so more of them is kept back
+for pin access and less of the upper layers.
+
+=========  ===============  ================  ================
+Layer      Adjustment       Use at 0.25       Use after tree
+=========  ===============  ================  ================
+M2         0.35             48.3%             51.3%
+M3         0.30             55.4%             57.7%
+M4         0.15             18.5%             22.2%
+M5         0.15             22.6%             25.2%
+M6         0.15             0.5%              0.6%
+=========  ===============  ================  ================
+
+Global routing of the tile after the tree ends with no overflow on any layer
+and 360,832 um of wire on 55,546 nets.
+
+Detailed routing (``detailed_route`` on four threads, guides from the global
+route) took 6.4 minutes for pin access and 17.6 minutes for its first pass,
+at a peak of 13.6 GB. The first pass left 13,751 violations, most of them on
+M2, as the following lines from the log show::
+
+    [INFO DRT-0199]   Number of violations = 13751.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0     95      0     80      0
+    EOL                  0    655      0    200      0     75      0      7
+    Metal Spacing      126    344      0   1003      0    104      0     58
+    Recheck              3   2500      0   1704      0    287      0     30
+    Short                0    890     31    343     15     94     10     50
+    eolKeepOut           0   4038      0    658      0    324      0     27
+    Total wire length = 278562 um.
+
+The second pass took 24.6 minutes and brought the count to 4,026::
+
+    [INFO DRT-0199]   Number of violations = 4026.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0      0     48      0     21      0      1
+    EOL                  0    103      0     33      0     13      0      3      0
+    Metal Spacing       71     45      0    441      0     22      0      9      0
+    Recheck              1   1246      0    967      0    107      0      0      0
+    Short                0     65      3     99      0     20      0      1      0
+    eolKeepOut           0    504      0    117      0     74      0     12      0
+
+4 Run times
+===========
+
+The wall-clock time of each stage on four threads is given in the following
+table.
+
+================================  ==============
+Stage                             Time
+================================  ==============
+Clock tree and repair             4.7 min
+Global route and timing           1.3 min
+Detailed route, pin access        6.4 min
+Detailed route, first pass        17.6 min
+Detailed route, second pass       24.6 min
+================================  ==============
+
+5 State
+=======
+
+Detailed routing did not converge in the time given to the run. It was
+stopped 50 minutes in, at the start of its third pass, after the second had
+ended with 4,026 violations. No routed database came out of it, so there is
+no ``5_3_route.odb``, final DRC count, extracted timing, ``6_final.odb`` or
+GDS from this run. The first two passes alone took 42 minutes, so the stage
+is best run unattended.
+
+The fill and stream steps (``flow/tile/final.tcl``, ``flow/tile/stream.py``)
+were tried only in scratch, on the tree's database. Fill of RVT cells alone
+stopped with DPL-0050 (no filler for the SLVT implant), so fill is offered in
+all three flavours, which placed 51,993 cells. The stream of that database
+gave a GDS in which every cell has a layout. Of the steps after detailed
+routing, extraction was tried on the global-route database (which has no
+wires to extract), and ``read_spef -corner`` for both corners on a SPEF of
+estimated parasitics.
+
+Before the next route, the setup repair of the scratch run in section 2
+should go into the global-route stage, and a higher M2 adjustment is worth
+a trial, since M2 held most of the first pass's violations.
+
+6 Not checked
+=============
+
+The FF Liberty of the RVT ``XOR2``, ``XNOR2`` and ``HAxp5`` cells has timing
+arcs that the SS Liberty lacks (STA-1111), and the tile holds 2,556 RVT
+``XOR2`` and 380 ``XNOR2``. In the two-corner session SS timing equals that of
+a session with SS alone, but FF timing through these cells does not (one path
+through an ``XOR2x2`` arrives at 700.7 ps there and at 703.9 ps with FF
+alone). FF hold was therefore checked alone on the tree's database, where it
+reads +10.7 ps with no violation, against +5.8 ps in the shared session. It
+was not checked so after global route.
+
+The spread of the clock at the port registers, which sign-off bounds, was
+not measured. The 15 slew failures of placement (up to 30 ps over the 320 ps
+limit) are still there. Scan shift paths were not repaired for hold, since
+the functional constraints hold ``scan_en`` at 0. Antennas, IR drop and the
+tile's timing views after the tree were not run.
