@@ -27,8 +27,7 @@ P2     43cf912    top     placement           -7.4 ps    -25.1 ps      +52 ps   
 P3     7d7276b    top     placement           -7.4 ps    -36.3 ps      +52 ps    -         -      31,139 cells, 52.4%      ``top-place.rst``
 T3     deabf6a    tile    placement           +42.8 ps   0             -         -         -      54,740 cells, 61.5%      ``tile-place.rst``
 P4     deabf6a    top     placement           -1.7 ps    -1.7 ps       +51 ps    -         -      30,862 cells, 53.0%      ``top-place.rst``
-T4     after      tile    global route        -18.6 ps   -184.5 ps     -61 ps    0         -      55,701 cells, 63.0%      ``tile-route.rst``
-       5c342ac
+T4     87b266d    tile    global route        -18.6 ps   -184.5 ps     -61 ps    0         -      55,701 cells, 63.0%      ``tile-route.rst``
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

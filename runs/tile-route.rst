@@ -8,7 +8,7 @@ Run T4: tile clock tree and routing
 ===================================
 
 The tile was carried from its placed database (run T3) through the clock tree
-and global routing with ``make tile-cts`` and ``make tile-route``, on commit ``5c342ac`` with the
+and global routing with ``make tile-cts`` and ``make tile-route``, on the stages of commit ``87b266d``, with the
 new stages ``flow/tile/cts.tcl``, ``global_route.tcl`` and
 ``detail_route.tcl``, four threads. Every stage loads SS and FF in one session
 (``flow/tile/corners.tcl``), with propagated clocks, 5% derate early and late,

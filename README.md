@@ -51,8 +51,11 @@ placement.
 
 Open, each with its figure in `signoff/pending`:
 
-- Clock trees, routing, GDS, views from routed databases and a full `signoff`
-  run at both levels: not reached.
+- Routing, GDS, views from routed databases and a full `signoff` run at both
+  levels: not reached. The tile has its clock tree (+38.4 ps setup at SS,
+  +5.3 and +5.8 ps hold at SS and FF) and a global route with no overflow
+  (-18.6 ps at SS), and its first detailed route was stopped unfinished with
+  4,026 violations (run T4). The top has no clock tree yet.
 - Top setup at placement: -1.7 ps on one endpoint, within the 62 ps allowed
   at this stage but not closed. 7 slew failures are left at the top and 15
   in the tile.
