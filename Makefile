@@ -9,6 +9,10 @@ export THREADS      := 4
 
 STAMP    := python3 flow/stamp.py
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Detailed routing has its own pinned thread count.
+export ROUTE_THREADS := 8
+OPENROAD_ROUTE := env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 ODBPY    := openroad -python -no_splash -exit -threads $(THREADS)
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -98,12 +102,16 @@ tile-gpl: tile-pdn
 	  --outputs $(TILE)/4_1_global_place.odb -- \
 	  env $(TILE_ENV) ODB_IN=$(TILE)/3_pdn.odb ODB_OUT=$(TILE)/4_1_global_place.odb \
 	  SDC=$(TILE_SDC) DENSITY=$(TILE_DENSITY) $(OPENROAD) flow/tile/global_place.tcl
+	$(STAMP) $(TILE)/4_1_scan.stamp --log $(TILE)/logs/4_1_scan_stitch.log \
+	  --inputs $(TILE)/4_1_global_place.odb flow/scan_stitch.py --outputs $(TILE)/4_1_scan.odb -- \
+	  env ODB_IN=$(TILE)/4_1_global_place.odb ODB_OUT=$(TILE)/4_1_scan.odb CHAINS=2 BAND_UM=8 \
+	  SCAN_REPORT=$(TILE_REPORT)/scan_chains.txt $(ODBPY) flow/scan_stitch.py
 
 tile-place: tile-gpl
 	$(STAMP) $(TILE)/4_2_repair.stamp --log $(TILE)/logs/4_2_repair_design.log \
-	  --inputs $(TILE)/4_1_global_place.odb $(TILE_SDC) $(COMMON) flow/tile/repair_design.tcl \
+	  --inputs $(TILE)/4_1_scan.odb $(TILE_SDC) $(COMMON) flow/tile/repair_design.tcl \
 	  --outputs $(TILE)/4_2_repair_design.odb -- \
-	  env $(TILE_ENV) ODB_IN=$(TILE)/4_1_global_place.odb ODB_OUT=$(TILE)/4_2_repair_design.odb \
+	  env $(TILE_ENV) ODB_IN=$(TILE)/4_1_scan.odb ODB_OUT=$(TILE)/4_2_repair_design.odb \
 	  SDC=$(TILE_SDC) $(OPENROAD) flow/tile/repair_design.tcl
 	$(STAMP) $(TILE)/4_3_place.stamp --log $(TILE)/logs/4_3_detail_place.log \
 	  --inputs $(TILE)/4_2_repair_design.odb $(TILE_SDC) $(COMMON) flow/tile/detail_place.tcl \
@@ -116,8 +124,15 @@ tile-place: tile-gpl
 	  env ODB_IN=$(TILE)/4_place.odb PICTURE=$(TILE_REPORT)/4_place.png \
 	  $(ODBPY) flow/tile/picture.py
 
-TILE_HOLD_MARGIN := 6
-TILE_CORNERS     := flow/tile/corners.tcl flow/tile/corner_report.tcl
+TILE_HOLD_MARGIN := 10
+
+# At the platform's flat 0.25 the placed tile used 48% of M2 and 55% of M3,
+# against 19% of M4 and 23% of M5, and needed extra passes to clear local
+# overflow. More of M2 and M3 is kept back for pin access and less of the
+# upper layers, which moves about a tenth of the lower demand up.
+TILE_GRT_ADJUST := M2 0.35 M3 0.30 M4-M6 0.15
+TILE_GRT_SETUP_MARGIN := 20
+TILE_CORNERS     := flow/corners.tcl flow/corner_report.tcl
 
 tile-cts: tile-place
 	$(STAMP) $(TILE)/5_1_cts.stamp --log $(TILE)/logs/5_1_cts.log \
@@ -132,26 +147,27 @@ tile-cts: tile-place
 
 tile-route: tile-cts
 	$(STAMP) $(TILE)/5_2_grt.stamp --log $(TILE)/logs/5_2_global_route.log \
-	  --inputs $(TILE)/5_1_cts.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/tile/global_route.tcl \
+	  --inputs $(TILE)/5_1_cts.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/global_route.tcl \
 	  --outputs $(TILE)/5_2_grt.odb -- \
 	  env $(TILE_ENV) ODB_IN=$(TILE)/5_1_cts.odb ODB_OUT=$(TILE)/5_2_grt.odb SDC=$(TILE_SDC) \
-	  $(OPENROAD) flow/tile/global_route.tcl
+	  SETUP_MARGIN=$(TILE_GRT_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN) GRT_ADJUST="$(TILE_GRT_ADJUST)" \
+	  $(OPENROAD) flow/global_route.tcl
 	$(STAMP) $(TILE)/5_3_route.stamp --log $(TILE)/logs/5_3_detail_route.log \
-	  --inputs $(TILE)/5_2_grt.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/tile/detail_route.tcl \
+	  --inputs $(TILE)/5_2_grt.odb $(TILE_SDC) $(COMMON) $(TILE_CORNERS) flow/detail_route.tcl \
 	  --outputs $(TILE)/5_3_route.odb -- \
 	  env $(TILE_ENV) ODB_IN=$(TILE)/5_2_grt.odb ODB_OUT=$(TILE)/5_3_route.odb SDC=$(TILE_SDC) \
-	  $(OPENROAD) flow/tile/detail_route.tcl
+	  $(OPENROAD_ROUTE) flow/detail_route.tcl
 
 tile-final: tile-route
 	$(STAMP) $(TILE)/6_1_fill.stamp --log $(TILE)/logs/6_1_fill.log \
-	  --inputs $(TILE)/5_3_route.odb $(COMMON) flow/tile/final.tcl \
+	  --inputs $(TILE)/5_3_route.odb $(COMMON) flow/final.tcl \
 	  --outputs $(TILE)/6_final.odb $(TILE)/6_final.def -- \
 	  env ODB_IN=$(TILE)/5_3_route.odb ODB_OUT=$(TILE)/6_final.odb DEF_OUT=$(TILE)/6_final.def \
-	  $(OPENROAD) flow/tile/final.tcl
+	  $(OPENROAD) flow/final.tcl
 	$(STAMP) $(TILE)/6_2_gds.stamp --log $(TILE)/logs/6_2_gds.log \
-	  --inputs $(TILE)/6_final.def flow/tile/stream.py --outputs $(TILE)/6_final.gds -- \
+	  --inputs $(TILE)/6_final.def flow/stream.py --outputs $(TILE)/6_final.gds -- \
 	  env DESIGN=neuron_tile DEF_IN=$(TILE)/6_final.def GDS_OUT=$(TILE)/6_final.gds \
-	  klayout -zz -r flow/tile/stream.py
+	  klayout -zz -r flow/stream.py
 
 # ----------------------------------------------------------------------------
 # Tile views for the top
@@ -160,15 +176,20 @@ tile-final: tile-route
 VIEW_DIR := $(TILE)/views
 
 # Each corner is written in a session of its own, so that no view takes
-# another corner's delays.
-tile-views: tile-place
+# another corner's delays. The views come from the routed tile; a top can
+# start earlier on views of another stage (VIEW_ODB, with VIEW_SPEF empty for
+# estimated wires).
+VIEW_ODB  ?= $(TILE)/6_final.odb
+VIEW_SPEF ?= $(TILE)/5_3_route.spef
+
+tile-views: $(if $(filter $(TILE)/6_final.odb,$(VIEW_ODB)),tile-final)
 	@mkdir -p $(VIEW_DIR)
 	@rm -f $(VIEW_DIR)/READY
 	for corner in SS TT FF; do \
 	  $(STAMP) $(TILE)/5_views_$$corner.stamp --log $(TILE)/logs/5_views_$$corner.log \
-	    --inputs $(TILE)/4_place.odb $(TILE_SDC) $(COMMON) flow/tile/views.tcl \
+	    --inputs $(VIEW_ODB) $(VIEW_SPEF) $(TILE_SDC) $(COMMON) flow/tile/views.tcl \
 	    --outputs $(VIEW_DIR)/neuron_tile_$$corner.lib -- \
-	    env CORNER=$$corner ODB_IN=$(TILE)/4_place.odb SDC=$(TILE_SDC) VIEW_DIR=$(VIEW_DIR) \
+	    env CORNER=$$corner ODB_IN=$(VIEW_ODB) SPEF="$(VIEW_SPEF)" SDC=$(TILE_SDC) VIEW_DIR=$(VIEW_DIR) \
 	    $(OPENROAD) flow/tile/views.tcl || exit 1; \
 	done
 	cd $(VIEW_DIR) && sha256sum neuron_tile.lef neuron_tile_SS.lib neuron_tile_TT.lib neuron_tile_FF.lib > READY
@@ -177,7 +198,7 @@ tile-views: tile-place
 # Checks
 # ----------------------------------------------------------------------------
 
-CHECK_ODB ?= $(TILE)/4_1_global_place.odb
+CHECK_ODB ?= $(TILE)/4_1_scan.odb
 
 tile-check:
 	@mkdir -p $(TILE_REPORT)
@@ -191,7 +212,7 @@ tile-check:
 
 # Synthesis through global placement, then the checks on its database.
 ci-flow: tile-gpl
-	$(MAKE) tile-check CHECK_ODB=$(TILE)/4_1_global_place.odb
+	$(MAKE) tile-check CHECK_ODB=$(TILE)/4_1_scan.odb
 
 EARLY_ODB ?= $(TILE)/4_place.odb
 
@@ -209,3 +230,4 @@ early-tile:
 # ----------------------------------------------------------------------------
 
 include ci.mk
+include signoff.mk

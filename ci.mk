@@ -45,7 +45,7 @@ ci-function-tile:
 # ----------------------------------------------------------------------------
 
 ci-early-tile: ci-flow
-	signoff run signoff/neuron_tile.toml --early $(TILE)/4_1_global_place.odb --out $(CI_OUT)/neuron_tile.early
+	signoff run signoff/neuron_tile.toml --early $(TILE)/4_1_scan.odb --out $(CI_OUT)/neuron_tile.early
 
 ci-early-top: synth-top
 	signoff run signoff/neuron_engine.toml --early $(SYNTH_TOP)/neuron_engine.v --out $(CI_OUT)/neuron_engine.early
@@ -64,4 +64,4 @@ ci-floorplan: ci-flow
 # CI stops at global placement, before the SLVT recovery, so this holds the
 # mix that synthesis leaves; the bad-input case runs with it.
 ci-vtmix: ci-flow
-	env VTMIX_DB=$(TILE)/4_1_global_place.odb VTMIX_LEVEL=tile python3 -m pytest -q -p no:cacheprovider tests/vtmix
+	env VTMIX_DB=$(TILE)/4_1_scan.odb VTMIX_LEVEL=tile python3 -m pytest -q -p no:cacheprovider tests/vtmix

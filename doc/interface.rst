@@ -61,8 +61,10 @@ Port                   Dir    Width  Edge   Clock
 ``scan_out``           out    16     south  ``clk`` (shift)
 =====================  =====  =====  =====  ===========================
 
-``scan_out`` is tied to 0 and ``scan_in`` is unread in the RTL. Both are
-connected when scan chains are inserted. ``test_mode`` is held constant in
+In the RTL, ``scan_in[2t+1:2t]`` feeds the scan inputs of tile t and
+``scan_out`` is tied to 0. The chains are stitched after synthesis, as the
+specification's section on modes describes, and ``scan_out[i]`` then ends
+chain i. ``test_mode`` is held constant in
 each mode.
 
 1.2 Timing budgets

@@ -600,6 +600,19 @@ Every clock gate is an instance of ``clock_gate``, a wrapper around the kit's
 ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. Register banks that
 load under an enable are clocked through such a gate.
 
+Scan chains are stitched after global placement by location. Each tile has
+two chains of 1,512 flops, from ``scan_in[k]`` to ``scan_out[k]``. The top has
+16 chains. Chain i enters at ``scan_in[i]``, passes chain i mod 2 of tile i/2
+and then about 296 of the top's own scan flops, and leaves at
+``scan_out[i]``. A top chain is therefore 1,808 or 1,809 flops long, and
+shift takes that many ``clk`` cycles to fill all chains. The kit's scan flop
+``SDFHx1`` has only an inverting output, so each flop inverts the shifted bit,
+and a bit leaves a chain inverted when the chain has an odd number of flops.
+Where a chain passes from the core clock to the AXI clock branch (behind the
+divider's clock gate), a ``DLLx1`` lockup latch on the launching flop's clock
+sits between the two. The registers of the reset synchronisers are plain
+flops and are in no chain.
+
 10.3 Resets
 -----------
 

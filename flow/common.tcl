@@ -66,8 +66,8 @@ proc set_parasitics {} {
 
 # The tile routes signals and supplies up to M6, and the top owns M7 and
 # above. M1 carries only the cells' own pins and rails.
-set signal_layers M2-M6
-set clock_layers  M4-M6
+set signal_layers [expr {[info exists ::env(SIGNAL_LAYERS)] ? $::env(SIGNAL_LAYERS) : "M2-M6"}]
+set clock_layers  [expr {[info exists ::env(CLOCK_LAYERS)]  ? $::env(CLOCK_LAYERS)  : "M4-M6"}]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -76,3 +76,42 @@ set clock_layers  M4-M6
 # Repair keeps to the cells that synthesis was allowed, and adds no flop
 # without a scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# ----------------------------------------------------------------------------
+# Hold in both modes
+# ----------------------------------------------------------------------------
+
+# The shift constraints differ from the functional ones in the period, the
+# port budgets and the values at which scan_en and test_mode are held. Hold
+# is checked at one edge and both modes give every port a minimum delay of
+# 0, so holding the two controls at 1 in the functional session gives the
+# shift mode's hold checks, the scan paths among them.
+proc repair_hold_modes {margin} {
+  repair_timing -hold -hold_margin $margin -setup_margin 0
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $margin -setup_margin 0
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Slew, capacitance and fanout with the test controls released, since
+# repair_design leaves a net held at a constant alone.
+proc repair_design_all {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# At the top, repair buffers can land over a tile or in a blocked channel,
+# up to half a tile (60 um) from the nearest row, beyond the default search.
+proc legalize {} {
+  if {[info exists ::env(MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  } else {
+    detailed_placement
+  }
+  check_placement -verbose
+}

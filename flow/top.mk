@@ -17,7 +17,7 @@ TOP_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 TOP_ENV := MACRO_LEF="$(TOP_MACRO_LEF)" MACRO_LIBERTY="$(TOP_MACRO_LIB)" \
            TOP_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORT)
 
-.PHONY: top top-floorplan top-pdn top-place top-check top-image floorplan-check
+.PHONY: top top-floorplan top-pdn top-place top-cts top-route top-final top-check top-image floorplan-check
 
 top: top-place
 
@@ -64,22 +64,74 @@ top-pdn: top-floorplan
 
 TOP_PLACE_TCL := flow/common.tcl $(TOP_SDC) flow/top/open_placed.tcl $(TILE_VIEWS)/neuron_tile_SS.lib
 
+# The RTL feeds scan_in[2t+1:2t] to tile t, so top chain i starts at the
+# tile's scan_out[i%2] and runs on through the top's own scan flops.
+TOP_SCAN_HEADS := $(foreach i,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_tile$(shell echo $$(($(i) / 2)))/scan_out[$(shell echo $$(($(i) % 2)))])
+
 top-place: top-pdn
 	$(STAMP) $(TOP)/4_1_global.stamp --log $(TOP)/logs/4_1_global.log \
 	  --inputs $(TOP)/3_pdn.odb $(TOP_PLACE_TCL) flow/top/global_place.tcl \
 	  --outputs $(TOP)/4_1_global.odb -- \
 	  env $(TOP_ENV) IN_DB=$(TOP)/3_pdn.odb OUT_DB=$(TOP)/4_1_global.odb \
 	  $(OPENROAD) flow/top/global_place.tcl
+	$(STAMP) $(TOP)/4_1_scan.stamp --log $(TOP)/logs/4_1_scan_stitch.log \
+	  --inputs $(TOP)/4_1_global.odb flow/scan_stitch.py --outputs $(TOP)/4_1_scan.odb -- \
+	  env ODB_IN=$(TOP)/4_1_global.odb ODB_OUT=$(TOP)/4_1_scan.odb CHAINS=16 BAND_UM=20 \
+	  HEADS="$(TOP_SCAN_HEADS)" DOMAIN_ROOTS=axi=u_clock_divider.u_axi_gate.u_icg DOMAIN_ORDER="clk axi" \
+	  SCAN_REPORT=$(TOP_REPORT)/scan_chains.txt $(ODBPY) flow/scan_stitch.py
 	$(STAMP) $(TOP)/4_2_detail.stamp --log $(TOP)/logs/4_2_detail.log \
-	  --inputs $(TOP)/4_1_global.odb $(TOP_PLACE_TCL) flow/top/detail_place.tcl \
+	  --inputs $(TOP)/4_1_scan.odb $(TOP_PLACE_TCL) flow/top/detail_place.tcl \
 	  --outputs $(TOP)/4_2_detail.odb -- \
-	  env $(TOP_ENV) IN_DB=$(TOP)/4_1_global.odb OUT_DB=$(TOP)/4_2_detail.odb \
+	  env $(TOP_ENV) IN_DB=$(TOP)/4_1_scan.odb OUT_DB=$(TOP)/4_2_detail.odb \
 	  $(OPENROAD) flow/top/detail_place.tcl
 	$(STAMP) $(TOP)/4_3_timing.stamp --log $(TOP)/logs/4_3_timing.log \
 	  --inputs $(TOP)/4_2_detail.odb $(TOP_PLACE_TCL) flow/report.tcl flow/top/repair_timing.tcl \
 	  --outputs $(TOP)/4_place.odb -- \
 	  env $(TOP_ENV) IN_DB=$(TOP)/4_2_detail.odb OUT_DB=$(TOP)/4_place.odb \
 	  $(OPENROAD) flow/top/repair_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Signals use M7 over the tiles, whose abstracts block M1 to M6.
+TOP_STAGE_ENV := $(TOP_ENV) SDC=$(TOP_SDC) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+                 MAX_DISPLACEMENT="150 150"
+TOP_STAGE_TCL := flow/common.tcl flow/report.tcl $(TILE_CORNERS) $(TOP_SDC) \
+                 $(TILE_VIEWS)/neuron_tile_SS.lib $(TILE_VIEWS)/neuron_tile_FF.lib
+TOP_SETUP_MARGIN := 20
+TOP_HOLD_MARGIN  := 10
+TOP_GRT_ADJUST   := M2 0.35 M3 0.30 M4-M7 0.15
+
+top-cts: top-place
+	$(STAMP) $(TOP)/5_1_cts.stamp --log $(TOP)/logs/5_1_cts.log \
+	  --inputs $(TOP)/4_place.odb $(TOP_STAGE_TCL) flow/top/cts.tcl --outputs $(TOP)/5_1_cts.odb -- \
+	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/4_place.odb ODB_OUT=$(TOP)/5_1_cts.odb \
+	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(OPENROAD) flow/top/cts.tcl
+
+top-route: top-cts
+	$(STAMP) $(TOP)/5_2_grt.stamp --log $(TOP)/logs/5_2_global_route.log \
+	  --inputs $(TOP)/5_1_cts.odb $(TOP_STAGE_TCL) flow/global_route.tcl --outputs $(TOP)/5_2_grt.odb -- \
+	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/5_1_cts.odb ODB_OUT=$(TOP)/5_2_grt.odb \
+	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) GRT_ADJUST="$(TOP_GRT_ADJUST)" \
+	  $(OPENROAD) flow/global_route.tcl
+	$(STAMP) $(TOP)/5_3_route.stamp --log $(TOP)/logs/5_3_detail_route.log \
+	  --inputs $(TOP)/5_2_grt.odb $(TOP_STAGE_TCL) flow/detail_route.tcl --outputs $(TOP)/5_3_route.odb -- \
+	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/5_2_grt.odb ODB_OUT=$(TOP)/5_3_route.odb \
+	  $(OPENROAD_ROUTE) flow/detail_route.tcl
+
+top-final: top-route
+	$(STAMP) $(TOP)/6_1_fill.stamp --log $(TOP)/logs/6_1_fill.log \
+	  --inputs $(TOP)/5_3_route.odb flow/common.tcl flow/final.tcl \
+	  --outputs $(TOP)/6_final.odb $(TOP)/6_final.def -- \
+	  env $(TOP_ENV) ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/6_final.odb DEF_OUT=$(TOP)/6_final.def \
+	  $(OPENROAD) flow/final.tcl
+	$(STAMP) $(TOP)/6_2_gds.stamp --log $(TOP)/logs/6_2_gds.log \
+	  --inputs $(TOP)/6_final.def flow/stream.py $(TILE)/6_final.gds $(TILE_VIEWS)/neuron_tile.lef \
+	  --outputs $(TOP)/6_final.gds -- \
+	  env DESIGN=neuron_engine DEF_IN=$(TOP)/6_final.def GDS_OUT=$(TOP)/6_final.gds \
+	  MACRO_LEF="$(TOP_MACRO_LEF)" MACRO_GDS="neuron_tile=$(TILE)/6_final.gds" BLACK_BOXES="fakeram_*" \
+	  klayout -zz -r flow/stream.py
 
 # ----------------------------------------------------------------------------
 # Checks and picture
@@ -91,8 +143,8 @@ top-check: top-place
 # CI places the tile only. The check of the top runs when its placement is
 # in the build folder, and says so when it is not.
 floorplan-check:
-	env FLOORPLAN_DB=$(TILE)/4_1_global_place.odb python3 -m pytest -q tests/floorplan
-	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/4_1_global_place.odb
+	env FLOORPLAN_DB=$(TILE)/4_1_scan.odb python3 -m pytest -q tests/floorplan
+	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/4_1_scan.odb
 	@if [ -f $(TOP)/4_place.odb ]; then \
 	  $(ODBPY) flow/check_floorplan.py --level top $(TOP)/4_place.odb; \
 	else \

@@ -392,7 +392,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[1:0]),
     .scan_out      (tile_scan_out[0])
   );
 
@@ -408,7 +408,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[3:2]),
     .scan_out      (tile_scan_out[1])
   );
 
@@ -424,7 +424,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[5:4]),
     .scan_out      (tile_scan_out[2])
   );
 
@@ -440,7 +440,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[7:6]),
     .scan_out      (tile_scan_out[3])
   );
 
@@ -456,7 +456,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[9:8]),
     .scan_out      (tile_scan_out[4])
   );
 
@@ -472,7 +472,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[11:10]),
     .scan_out      (tile_scan_out[5])
   );
 
@@ -488,7 +488,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[13:12]),
     .scan_out      (tile_scan_out[6])
   );
 
@@ -504,7 +504,7 @@ module neuron_engine (
     .rec_out_data  (tile_out_data[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (2'b00),
+    .scan_in       (scan_in[15:14]),
     .scan_out      (tile_scan_out[7])
   );
 
@@ -672,7 +672,10 @@ module neuron_engine (
   // Scan
   // ==========================================================================
 
-  // Chains are stitched after synthesis
+  // Each scan_in pair feeds a tile's two chains. The chains are stitched
+  // after synthesis: chain i runs from scan_in[i] through tile i/2's chain
+  // i%2, then through a part of the top's own scan flops, to scan_out[i].
+  // Until then scan_out is held low and the tiles' scan outputs are unread.
   assign scan_out = '0;
 
 endmodule

@@ -2,10 +2,10 @@
 # cts.tcl : clock tree, setup repair at SS, hold repair at FF
 # ============================================================================
 
-source $::env(FLOW_DIR)/tile/corners.tcl
+source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-source $::env(FLOW_DIR)/tile/corner_report.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
 read_db $::env(ODB_IN)
 read_sdc $::env(SDC)
 set_dont_use $dont_use
@@ -50,9 +50,10 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired against both corners, FF binding. The margin covers the
-# few picoseconds that flat timing at the top loses against the tile alone.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# Hold is repaired against both corners, FF binding, in the functional and
+# then the shift mode. The margin covers the few picoseconds that flat timing
+# at the top loses against the tile alone.
+repair_hold_modes $::env(HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -57,9 +57,7 @@ puts "Vt recovery: [expr {max($excess, 0)}] of [llength $ranked] SLVT cells to R
 # the margin is restored, with the test controls released as in
 # repair_design.tcl.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_all
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 
 # ----------------------------------------------------------------------------

@@ -15,9 +15,7 @@ estimate_parasitics -placement
 # repair_design leaves a constant net alone, so the enable of every scan flop
 # and the reset bypass select would stay unbuffered. Both are released for
 # the repair and held again after it.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_all
 
 # New buffers join the supply rules stored with the grid.
 global_connect

@@ -2,10 +2,10 @@
 # global_route.tcl : global routing and timing on its parasitics
 # ============================================================================
 
-source $::env(FLOW_DIR)/tile/corners.tcl
+source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-source $::env(FLOW_DIR)/tile/corner_report.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
 read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -17,14 +17,12 @@ set_parasitics
 # Layers
 # ----------------------------------------------------------------------------
 
-# At the platform's flat 0.25 the placed tile used 48% of M2 and 55% of M3,
-# against 19% of M4 and 23% of M5, and needed extra passes to clear local
-# overflow. More of M2 and M3 is kept back for pin access and less of the
-# upper layers, which moves about a tenth of the lower demand up.
+# Each level gives its own adjustments (GRT_ADJUST, pairs of layers and
+# the share of their tracks kept back).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2    0.35
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4-M6 0.15
+foreach {layers adjustment} $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Route
@@ -35,6 +33,26 @@ global_route -congestion_report_file $::env(REPORT_DIR)/5_2_congestion.rpt -verb
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage 5_2_grt_before_repair
+report_corners 5_2_grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# The wires found by the router are longer than the placement's estimate,
+# which breaks a few slews and costs setup behind the clock gates (run T4:
+# -18.6 ps and 15 slew failures). Repair runs inside an incremental route, so
+# that only the nets it touches are routed again.
+global_route -start_incremental
+repair_design_all
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_hold_modes $::env(HOLD_MARGIN)
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_2_congestion_repair.rpt
+global_connect
 
 estimate_parasitics -global_routing
 report_stage 5_2_grt

@@ -2,10 +2,10 @@
 # detail_route.tcl : detailed routing and extracted timing
 # ============================================================================
 
-source $::env(FLOW_DIR)/tile/corners.tcl
+source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-source $::env(FLOW_DIR)/tile/corner_report.tcl
+source $::env(FLOW_DIR)/corner_report.tcl
 read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -18,6 +18,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $::env(REPORT_DIR)/5_3_route_drc.rpt -verbose 1
 write_db $::env(ODB_OUT)
+
+# The kit's LEFs carry no antenna rules, so the check has nothing to find
+# and repair nothing to do. It is run so that the report says so.
+check_antennas -report_file $::env(REPORT_DIR)/5_3_antennas.rpt
 
 set violations 0
 if {[file exists $::env(REPORT_DIR)/5_3_route_drc.rpt]} {

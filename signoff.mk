@@ -1,0 +1,65 @@
+# ============================================================================
+# signoff.mk : full rebuild, sign-off and the project's own checks
+# ============================================================================
+
+SIGNOFF_OUT := build/signoff
+FLAT_OUT    := build/flat-timing
+
+.PHONY: signoff signoff-tile signoff-top flat-timing own-checks
+
+# From a clean checkout: both levels to GDS, the sign-off command on each,
+# then the checks that the command does not make. It is not part of CI.
+signoff:
+	$(MAKE) tile-views
+	$(MAKE) top-final
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+signoff-tile:
+	signoff run signoff/neuron_tile.toml --out $(SIGNOFF_OUT)/neuron_tile
+
+signoff-top:
+	signoff run signoff/neuron_engine.toml --out $(SIGNOFF_OUT)/neuron_engine
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Both levels' final netlists and extracted wires from the sign-off runs,
+# setup at SS and hold at FF, with each tile through its own gates.
+FLAT_CORNER_SS ?= slow
+FLAT_CORNER_FF ?= fast
+FLAT_EXTRA_SDC ?=
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	status=0; \
+	for run in "SS max $(FLAT_CORNER_SS)" "FF min $(FLAT_CORNER_FF)"; do \
+	  set -- $$run; \
+	  env CORNER=$$1 CHECK=$$2 SDC=$(TOP_SDC) EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
+	    TOP_NETLIST=$(SIGNOFF_OUT)/neuron_engine/layout/final.v \
+	    TILE_NETLIST=$(SIGNOFF_OUT)/neuron_tile/layout/final.v \
+	    TOP_SPEF=$(SIGNOFF_OUT)/neuron_engine/parasitics/$$3.spef \
+	    TILE_SPEF=$(SIGNOFF_OUT)/neuron_tile/parasitics/$$3.spef \
+	    REPORT=$(FLAT_OUT)/flat_$$1_$$2.txt \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/flat_timing.tcl \
+	    > $(FLAT_OUT)/flat_$$1_$$2.log 2>&1 || status=1; \
+	  tail -1 $(FLAT_OUT)/flat_$$1_$$2.log; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the final databases
+# ----------------------------------------------------------------------------
+
+own-checks:
+	status=0; \
+	$(ODBPY) flow/check_vt_mix.py --level tile $(TILE)/6_final.odb || status=1; \
+	$(ODBPY) flow/check_vt_mix.py --level top $(TOP)/6_final.odb || status=1; \
+	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/6_final.odb || status=1; \
+	$(ODBPY) flow/check_floorplan.py --level top $(TOP)/6_final.odb || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	python3 -m pytest -q -p no:cacheprovider tests/fourstate || status=1; \
+	exit $$status
