@@ -21,7 +21,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 TILE_RTL := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/neuron_tile.json"))["files"]))' 2>/dev/null),$(RTL))
 
 .PHONY: all synth synth-tile synth-top tile tile-floorplan tile-pdn tile-gpl \
-        tile-place tile-cts tile-route tile-final tile-views tile-check ci-flow early-tile
+        tile-place tile-cts tile-route tile-eco tile-final tile-views tile-check ci-flow early-tile
 
 all: tile-views
 
@@ -158,11 +158,20 @@ tile-route: tile-cts
 	  env $(TILE_ENV) ODB_IN=$(TILE)/5_2_grt.odb ODB_OUT=$(TILE)/5_3_route.odb SDC=$(TILE_SDC) \
 	  $(OPENROAD_ROUTE) flow/detail_route.tcl
 
-tile-final: tile-route
+# Last violations of the routed tile, by ECO
+tile-eco: tile-route
+	$(STAMP) $(TILE)/5_4_eco.stamp --log $(TILE)/logs/5_4_eco.log \
+	  --inputs $(TILE)/5_3_route.odb $(TILE)/5_3_route.spef $(TILE_SDC) $(COMMON) $(TILE_CORNERS) \
+	  flow/tile/eco.tcl --outputs $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef -- \
+	  env $(TILE_ENV) ODB_IN=$(TILE)/5_3_route.odb ODB_OUT=$(TILE)/5_4_eco.odb SDC=$(TILE_SDC) \
+	  SPEF_IN=$(TILE)/5_3_route.spef SPEF_OUT=$(TILE)/5_4_eco.spef HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  $(OPENROAD_ROUTE) flow/tile/eco.tcl
+
+tile-final: tile-eco
 	$(STAMP) $(TILE)/6_1_fill.stamp --log $(TILE)/logs/6_1_fill.log \
-	  --inputs $(TILE)/5_3_route.odb $(COMMON) flow/final.tcl \
+	  --inputs $(TILE)/5_4_eco.odb $(COMMON) flow/final.tcl \
 	  --outputs $(TILE)/6_final.odb $(TILE)/6_final.def -- \
-	  env ODB_IN=$(TILE)/5_3_route.odb ODB_OUT=$(TILE)/6_final.odb DEF_OUT=$(TILE)/6_final.def \
+	  env ODB_IN=$(TILE)/5_4_eco.odb ODB_OUT=$(TILE)/6_final.odb DEF_OUT=$(TILE)/6_final.def \
 	  $(OPENROAD) flow/final.tcl
 	$(STAMP) $(TILE)/6_2_gds.stamp --log $(TILE)/logs/6_2_gds.log \
 	  --inputs $(TILE)/6_final.def flow/stream.py --outputs $(TILE)/6_final.gds -- \
@@ -180,7 +189,7 @@ VIEW_DIR := $(TILE)/views
 # start earlier on views of another stage (VIEW_ODB, with VIEW_SPEF empty for
 # estimated wires).
 VIEW_ODB  ?= $(TILE)/6_final.odb
-VIEW_SPEF ?= $(TILE)/5_3_route.spef
+VIEW_SPEF ?= $(TILE)/5_4_eco.spef
 
 tile-views: $(if $(filter $(TILE)/6_final.odb,$(VIEW_ODB)),tile-final)
 	@mkdir -p $(VIEW_DIR)

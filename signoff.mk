@@ -5,7 +5,7 @@
 SIGNOFF_OUT := build/signoff
 FLAT_OUT    := build/flat-timing
 
-.PHONY: signoff signoff-tile signoff-top flat-timing own-checks
+.PHONY: signoff signoff-tile signoff-top flat-timing own-checks scan-shift scan-shift-test
 
 # From a clean checkout: both levels to GDS, the sign-off command on each,
 # then the checks that the command does not make. It is not part of CI.
@@ -28,8 +28,8 @@ signoff-top:
 
 # Both levels' final netlists and extracted wires from the sign-off runs,
 # setup at SS and hold at FF, with each tile through its own gates.
-FLAT_CORNER_SS ?= slow
-FLAT_CORNER_FF ?= fast
+FLAT_CORNER_SS ?= SS
+FLAT_CORNER_FF ?= FF
 FLAT_EXTRA_SDC ?=
 
 flat-timing:
@@ -60,6 +60,27 @@ own-checks:
 	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/6_final.odb || status=1; \
 	$(ODBPY) flow/check_floorplan.py --level top $(TOP)/6_final.odb || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift-test || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	python3 -m pytest -q -p no:cacheprovider tests/fourstate || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The top runs a stand-in of each tile's two chains, with the lengths of the
+# tile's report; the tile's own gates are shifted in the tile's run. The
+# pytest adds the broken-chain cases on the stitched placement.
+SCAN_DB_TILE ?= $(TILE)/6_final.odb
+SCAN_DB_TOP  ?= $(TOP)/6_final.odb
+
+scan-shift:
+	python3 tests/scan/run_scan_shift.py --level tile --db $(SCAN_DB_TILE) \
+	  --report $(TILE_REPORT)/scan_chains.txt --build build/scan-sim/tile
+	python3 tests/scan/run_scan_shift.py --level top --db $(SCAN_DB_TOP) \
+	  --report $(TOP_REPORT)/scan_chains.txt --tile-report $(TILE_REPORT)/scan_chains.txt \
+	  --build build/scan-sim/top
+
+scan-shift-test:
+	python3 -m pytest -q -p no:cacheprovider tests/scan

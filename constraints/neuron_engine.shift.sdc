@@ -65,8 +65,10 @@ set_output_delay {*}$core_side -min 0    $clocked_outputs
 # The reset ports are asynchronous and enter through the synchronisers, so
 # they get a bound of one core cycle instead of a budget. Their input delay
 # of 0 only gives the paths a launch clock, so that the registers behind the
-# test bypass are not left unclocked.
-set_input_delay {*}$core_side 0 [get_ports {rst_n axi_rst_n}]
+# test bypass are not left unclocked. It counts from the clock's source and
+# not from the registers' mean arrival, since the bound ignores clock
+# latency.
+set_input_delay 0 -clock clk [get_ports {rst_n axi_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -107,7 +107,7 @@ top-cts: top-place
 	$(STAMP) $(TOP)/5_1_cts.stamp --log $(TOP)/logs/5_1_cts.log \
 	  --inputs $(TOP)/4_place.odb $(TOP_STAGE_TCL) flow/top/cts.tcl --outputs $(TOP)/5_1_cts.odb -- \
 	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/4_place.odb ODB_OUT=$(TOP)/5_1_cts.odb \
-	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(OPENROAD) flow/top/cts.tcl
+	  TILE_VIEW=$(TILE_VIEWS)/neuron_tile_SS.lib SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(OPENROAD) flow/top/cts.tcl
 
 top-route: top-cts
 	$(STAMP) $(TOP)/5_2_grt.stamp --log $(TOP)/logs/5_2_global_route.log \

@@ -4,6 +4,7 @@
 
 module current_memory (
   input  logic         clk,
+  input  logic         check_enable,
   input  logic         rst_n,
   output logic         clear_done,
   input  logic         swap,
@@ -120,6 +121,7 @@ module current_memory (
 
   sram_256x128 u_current0 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .write_enable  (write_enable[0]),
@@ -130,6 +132,7 @@ module current_memory (
 
   sram_256x128 u_current1 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
     .write_enable  (write_enable[1]),

@@ -228,6 +228,7 @@ module neuron_engine (
 
   row_fifo u_row_fifo (
     .clk          (clk),
+    .check_enable (rst_n),
     .rst_n        (core_rst_n),
     .write_valid  (beat_valid),
     .write_data   (beat_data),
@@ -288,6 +289,7 @@ module neuron_engine (
 
   state_memory u_state_memory (
     .clk                 (clk),
+    .check_enable        (rst_n),
     .phase_read_enable   (read_enable),
     .phase_read_index    (read_index),
     .writeback_enable    (writeback_enable),
@@ -302,6 +304,7 @@ module neuron_engine (
 
   current_memory u_current_memory (
     .clk                     (clk),
+    .check_enable            (rst_n),
     .rst_n                   (core_rst_n),
     .clear_done              (clear_done),
     .swap                    (phase_start),

@@ -4,6 +4,7 @@
 
 module row_fifo (
   input  logic        clk,
+  input  logic        check_enable,
   input  logic        rst_n,
 
   // Write side, one beat per cycle
@@ -68,6 +69,7 @@ module row_fifo (
 
   sram_256x64 u_row0 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (bank_read[0]),
     .read_address  (read_pointer[8:1]),
     .write_enable  (bank_write[0]),
@@ -78,6 +80,7 @@ module row_fifo (
 
   sram_256x64 u_row1 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (bank_read[1]),
     .read_address  (read_pointer[8:1]),
     .write_enable  (bank_write[1]),

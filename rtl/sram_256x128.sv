@@ -4,6 +4,7 @@
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         check_enable,
   input  logic         read_enable,
   input  logic [7:0]   read_address,
   input  logic         write_enable,
@@ -27,10 +28,11 @@ module sram_256x128 (
     .ce_in   (chip_enable)
   );
 
-  // One port only. The case inequality lets the check pass while the enables
-  // are still unknown before the first reset has reached them.
+  // One port only. The check is off while the reset port is asserted, since
+  // the enables hold their power-up values until the reset has reached their
+  // registers, and the case inequality lets it pass while they are unknown.
   always @(posedge clk) begin
-    single_port: assert ((read_enable & write_enable) !== 1'b1);
+    single_port: assert (!check_enable || (read_enable & write_enable) !== 1'b1);
   end
 
 endmodule

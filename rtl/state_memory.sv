@@ -4,6 +4,7 @@
 
 module state_memory (
   input  logic         clk,
+  input  logic         check_enable,
 
   // Phase reads
   input  logic         phase_read_enable,
@@ -61,6 +62,7 @@ module state_memory (
 
   sram_256x128 u_state0 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (bank_read[0]),
     .read_address  (read_index[9:2]),
     .write_enable  (bank_write[0]),
@@ -71,6 +73,7 @@ module state_memory (
 
   sram_256x128 u_state1 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (bank_read[1]),
     .read_address  (read_index[9:2]),
     .write_enable  (bank_write[1]),
@@ -81,6 +84,7 @@ module state_memory (
 
   sram_256x128 u_state2 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (bank_read[2]),
     .read_address  (read_index[9:2]),
     .write_enable  (bank_write[2]),
@@ -91,6 +95,7 @@ module state_memory (
 
   sram_256x128 u_state3 (
     .clk           (clk),
+    .check_enable  (check_enable),
     .read_enable   (bank_read[3]),
     .read_address  (read_index[9:2]),
     .write_enable  (bank_write[3]),

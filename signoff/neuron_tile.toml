@@ -49,6 +49,13 @@ load_ff   = 5.0
 # Scan
 # ----------------------------------------------------------------------------
 
+# The tile has no reset synchroniser for test_mode to bypass. The port is
+# kept so that the tile's test controls match the top's.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchroniser to bypass; the port matches the top's test controls"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -16,18 +16,18 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Macro clock pins
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on the tiles' macro tree, which is
-# built early by the tiles' own insertion delay, and clock them well ahead
-# of the registers that feed them. Their pins are taken off the tree here and
-# hung on its register leaves once it is built.
-set sram_pins {}
+# The tree builder puts SRAMs and tiles on one macro tree and pads the
+# register tree with delay buffers to match it (run P5: tiles at 514 ps,
+# registers at 930 ps). Both kinds of pin are taken off the tree here and
+# hung on it once it is built.
+set macro_pins {}
 foreach inst [$block getInsts] {
-  if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(fakeram_|neuron_tile$)} [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
-  lappend sram_pins [list $pin [$pin getNet]]
+  lappend macro_pins $pin
   $pin disconnect
 }
 
@@ -35,82 +35,275 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tiles' clock pins are sinks with the insertion delay of their views
-# (max_clock_tree_path), so the tree reaches them early by that delay and
-# the tiles' registers are clocked with the top's. The AXI clock gate is a
-# sink of the core tree and gets its own tree below it.
+# The AXI clock gate is a sink of the core tree and gets its own tree below
+# it.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                    BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets
 
+# The latency balancer finds no timing path through the AXI clock gate
+# (CTS-0179) and pads the gate's input with some 20 delay buffers, which put
+# the AXI registers 1.5 ns after the core's (run P5). They are removed, so
+# that the gate hangs on its leaf like the other clock gates.
+set pads {}
+set net [[$block findInst u_clock_divider.u_axi_gate.u_icg] findITerm CLK]
+set net [$net getNet]
+while {1} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match delaybuf* [$driver getName]]} break
+  lappend pads [$driver getName]
+  set net [[$driver findITerm A] getNet]
+}
+if {[llength $pads] > 0} {
+  remove_buffers {*}$pads
+}
+puts "AXI clock gate: [llength $pads] delay buffers removed"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
-# SRAMs on the register tree
+# Macros on the register tree
 # ----------------------------------------------------------------------------
 
-# A leaf is a tree buffer that drives scan flops of the core clock, with no
-# clock gate between it and the clock port. Each SRAM takes the leaf nearest
-# its clock pin.
-proc core_leaf {inst} {
-  set net [[$inst findITerm A] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
+# Tree buffers of the core clock with no clock gate between them and the
+# port, with their arrival at SS
+proc core_tree_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    set core 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        set core 1
+        break
+      }
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
     }
-    set driver ""
+    if {!$core} continue
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend found [list $inst $arrival]
+  }
+  return $found
+}
+
+# Mean arrival at the core registers
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [get_full_name [get_property $pin clocks]] ne "clk"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set register_arrival [mean_register_arrival]
+
+# A tile's registers follow its pin by the insertion delay of its view
+proc view_delay {path type} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $type]
+  if {![regexp $pattern $text -> value]} {
+    error "no $type in $path"
+  }
+  return $value
+}
+set tile_insertion [expr {([view_delay $::env(TILE_VIEW) min_clock_tree_path] +
+                           [view_delay $::env(TILE_VIEW) max_clock_tree_path]) / 2.0}]
+set tile_target [expr {$register_arrival - $tile_insertion}]
+puts [format "core registers at %.1f ps, tile insertion %.1f ps, tile pins wanted at %.1f ps" \
+  $register_arrival $tile_insertion $tile_target]
+
+# The trunk runs from the clock port to the tree's first branch. Each macro
+# pin gets a driver of its own beside its tap, so that no net of the tree
+# takes its load: a tile on the trunk, an SRAM on a tree buffer. A tile's
+# pin must lead the registers by the view's insertion delay, and an SRAM's
+# must match them. Where the trunk is too late for a tile, the tree below the
+# trunk is delayed by a chain of buffers at its first branch (about 30 ps
+# each at SS, BUFx4). Early pins then get delay buffers of their own.
+set unit [$block getDbUnitsPerMicron]
+set pad_cell BUFx4_ASAP7_75t_R
+
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc trunk_taps {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set box [$port getBBox]
+  set net [$port getNet]
+  set taps [list [list $net [$box xMin] [$box yMin] 0.0]]
+  while {1} {
+    set loads {}
     foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+      if {[$term isInputSignal] && ![string match clock_driver_* [[$term getInst] getName]]} {
+        lappend loads $term
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
+    if {[llength $loads] != 1} break
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set net [[$buffer findITerm Y] getNet]
+    lassign [$buffer getLocation] x y
+    lappend taps [list $net $x $y [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
   }
-  return 0
+  return $taps
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set out [[$inst findITerm Y] getNet]
-  set flops 0
-  foreach term [$out getITerms] {
-    if {[string match SDFH* [[[$term getInst] getMaster] getName]]} {
-      incr flops
-    }
+proc tree_taps {} {
+  set taps {}
+  foreach entry [core_tree_buffers] {
+    lassign $entry buffer arrival
+    lassign [$buffer getLocation] bx by
+    lappend taps [list [[$buffer findITerm Y] getNet] $bx $by $arrival]
   }
-  if {$flops > 0 && [core_leaf $inst]} {
-    lappend leaves $inst
-  }
-}
-if {[llength $leaves] == 0} {
-  error "no register leaf of the core clock for the SRAMs"
+  return $taps
 }
 
-foreach entry $sram_pins {
-  lassign $entry pin original
-  set sram [$pin getInst]
-  set box  [$pin getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+# The tap whose arrival, plus 25 ps for the driver and 1 ps for every um
+# of wire, lands nearest below the target, else the earliest
+proc best_tap {taps pin target unit} {
+  lassign [pin_centre $pin] px py
   set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  set best_arrival 1e18
+  foreach tap $taps {
+    lassign $tap net tx ty arrival
+    set expected [expr {$arrival + 25.0 + (abs($tx - $px) + abs($ty - $py)) / double($unit)}]
+    if {($best eq "") || ($expected <= $target && ($best_arrival > $target || $expected > $best_arrival)) ||
+        ($expected > $target && $best_arrival > $target && $expected < $best_arrival)} {
+      set best $tap
+      set best_arrival $expected
     }
   }
-  set leaf_net [[$best findITerm Y] getNet]
-  $pin connect $leaf_net
-  puts [format "SRAM %s clock on %s (%s), %.1f um away" [$sram getName] [$leaf_net getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return [list $best $best_arrival]
 }
+
+proc hook {pin tap expected target} {
+  set block [ord::get_db_block]
+  set name [[$pin getInst] getName]
+  lassign $tap net tx ty
+  set label [regsub -all {\W+} $name _]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_driver_$label]
+  $driver setLocation $tx $ty
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $net
+  set macro_net [odb::dbNet_create $block clock_$label]
+  $macro_net setSigType CLOCK
+  [$driver findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "%-40s from %-36s expected %6.1f ps, target %6.1f ps" $name [$net getName] $expected $target]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+}
+
+set tile_pins {}
+set sram_pins {}
+foreach pin $macro_pins {
+  if {[[[$pin getInst] getMaster] getName] eq "neuron_tile"} {
+    lappend tile_pins $pin
+  } else {
+    lappend sram_pins $pin
+  }
+}
+
+# Tiles on the trunk
+set taps [trunk_taps]
+set branch [lindex [lindex $taps end] 0]
+foreach pin $tile_pins {
+  hook $pin {*}[best_tap $taps $pin $tile_target $unit] $tile_target
+}
+estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# Delay of the tree below the trunk
+set register_arrival [mean_register_arrival]
+set lateness -1e18
+foreach pin $tile_pins {
+  set lateness [expr {max($lateness, [pin_arrival $pin] - ($register_arrival - $tile_insertion))}]
+}
+set shift [expr {$lateness > 0 ? int(ceil(($lateness + 5.0) / 30.0)) : 0}]
+for {set index 0} {$index < $shift} {incr index} {
+  set loads {}
+  foreach term [$branch getITerms] {
+    if {[$term isInputSignal] && ![string match clock_driver_* [[$term getInst] getName]]} {
+      lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $pad_cell -net [$branch getName] -load_pins $loads \
+    -buffer_name clock_shift_$index
+}
+estimate_parasitics -placement
+set register_arrival [mean_register_arrival]
+puts [format "tiles up to %.1f ps late; tree delayed by %d buffers, core registers at %.1f ps" \
+  $lateness $shift $register_arrival]
+
+# SRAMs on the tree
+set taps [tree_taps]
+foreach pin $sram_pins {
+  set target $register_arrival
+  hook $pin {*}[best_tap $taps $pin $target $unit] $target
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# Delay buffers in front of each pin that is early, in three rounds that
+# never overshoot by more than a buffer
+set register_arrival [mean_register_arrival]
+set targets {}
+foreach pin $tile_pins {
+  dict set targets [[$pin getInst] getName] [expr {$register_arrival - $tile_insertion}]
+}
+foreach pin $sram_pins {
+  dict set targets [[$pin getInst] getName] $register_arrival
+}
+foreach round {1 2 3} {
+  foreach pin $macro_pins {
+    set inst [$pin getInst]
+    set name [$inst getName]
+    set missing [expr {[dict get $targets $name] - [pin_arrival $pin]}]
+    set count [expr {int(floor($missing / 30.0))}]
+    set box [$pin getBBox]
+    set location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
+    set label [regsub -all {\W+} $name _]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name/clk]]] \
+        -load_pins [get_pins $name/clk] -location $location -buffer_name clock_pad_${label}_${round}_$index
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set register_arrival [mean_register_arrival]
+puts [format "core registers at %.1f ps" $register_arrival]
+foreach pin $macro_pins {
+  set name [[$pin getInst] getName]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "clock pin %-40s %7.1f ps, target %7.1f ps" $name $arrival [dict get $targets $name]]
+}
 
 # ----------------------------------------------------------------------------
 # Built clocks
