@@ -5,12 +5,12 @@
 CI_OUT := build/ci
 
 .PHONY: ci ci-python ci-tile-bench ci-explog ci-function-top ci-function-tile \
-        ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate
+        ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan
 
 # The two function checks take longest, so they start first and the flow
 # runs beside them.
 ci: ci-function-top ci-function-tile ci-python ci-tile-bench ci-explog ci-flow \
-    ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate
+    ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -65,3 +65,11 @@ ci-floorplan: ci-flow
 # mix that synthesis leaves; the bad-input case runs with it.
 ci-vtmix: ci-flow
 	env VTMIX_DB=$(TILE)/4_1_scan.odb VTMIX_LEVEL=tile python3 -m pytest -q -p no:cacheprovider tests/vtmix
+
+# ----------------------------------------------------------------------------
+# Scan shift of the stitched tile
+# ----------------------------------------------------------------------------
+
+# CI stitches the tile only, so the top's chains are shifted by make signoff.
+ci-scan: ci-flow
+	python3 -m pytest -q -p no:cacheprovider tests/scan -k "tile or comparison"

@@ -765,10 +765,16 @@ are taken at 3 mW per ``fakeram_256x128`` and 2 mW per ``fakeram_256x64``.
 ---------------
 
 The clock enters at the south edge under the middle of the tile array and
-rises through a channel to the spine, where a trunk feeds the tiles' clock
-pins and the west region. The top's tree is balanced against each tile's own
-insertion delay, taken from the tile's timing view. The SRAM clock pins hang
-on the register tree, and the divider's clock gate sits inside the core tree.
+rises through a channel to the spine. The tree builder makes the trunk from
+the port to the first branch and the register tree below it, with the
+divider's clock gate as one of its sinks and the AXI tree below that gate.
+The tiles and SRAMs are taken off the tree while it is built. Each tile is
+then fed from the trunk by a driver of its own, so that its pin leads the
+top's registers by the tile's insertion delay, taken from the mean of the
+minimum and maximum clock tree paths of its SS timing view. Each SRAM is fed
+by a driver of its own from the register tree buffer whose arrival is
+nearest below the registers' mean. Pins that arrive early are padded with
+delay buffers.
 
 
 12 Verification and sign-off

@@ -104,17 +104,22 @@ TOP_HOLD_MARGIN  := 10
 TOP_GRT_ADJUST   := M2 0.35 M3 0.30 M4-M7 0.15
 
 top-cts: top-place
-	$(STAMP) $(TOP)/5_1_cts.stamp --log $(TOP)/logs/5_1_cts.log \
-	  --inputs $(TOP)/4_place.odb $(TOP_STAGE_TCL) flow/top/cts.tcl --outputs $(TOP)/5_1_cts.odb -- \
-	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/4_place.odb ODB_OUT=$(TOP)/5_1_cts.odb \
-	  TILE_VIEW=$(TILE_VIEWS)/neuron_tile_SS.lib SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(OPENROAD) flow/top/cts.tcl
+	$(STAMP) $(TOP)/5_1_tree.stamp --log $(TOP)/logs/5_1_cts.log \
+	  --inputs $(TOP)/4_place.odb $(TOP_STAGE_TCL) flow/top/cts.tcl --outputs $(TOP)/5_1_tree.odb -- \
+	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/4_place.odb ODB_OUT=$(TOP)/5_1_tree.odb \
+	  TILE_VIEW=$(TILE_VIEWS)/neuron_tile_SS.lib SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(OPENROAD) flow/top/cts.tcl
+	$(STAMP) $(TOP)/5_1_hold.stamp --log $(TOP)/logs/5_1_hold_ff.log \
+	  --inputs $(TOP)/5_1_tree.odb $(TOP_STAGE_TCL) flow/top/hold.tcl --outputs $(TOP)/5_1_cts.odb -- \
+	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_1_tree.odb ODB_OUT=$(TOP)/5_1_cts.odb \
+	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(OPENROAD) flow/top/hold.tcl
 
 top-route: top-cts
 	$(STAMP) $(TOP)/5_2_grt.stamp --log $(TOP)/logs/5_2_global_route.log \
-	  --inputs $(TOP)/5_1_cts.odb $(TOP_STAGE_TCL) flow/global_route.tcl --outputs $(TOP)/5_2_grt.odb -- \
+	  --inputs $(TOP)/5_1_cts.odb $(TOP_STAGE_TCL) flow/top/global_route.tcl --outputs $(TOP)/5_2_grt.odb -- \
 	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/5_1_cts.odb ODB_OUT=$(TOP)/5_2_grt.odb \
 	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) GRT_ADJUST="$(TOP_GRT_ADJUST)" \
-	  $(OPENROAD) flow/global_route.tcl
+	  $(OPENROAD) flow/top/global_route.tcl
 	$(STAMP) $(TOP)/5_3_route.stamp --log $(TOP)/logs/5_3_detail_route.log \
 	  --inputs $(TOP)/5_2_grt.odb $(TOP_STAGE_TCL) flow/detail_route.tcl --outputs $(TOP)/5_3_route.odb -- \
 	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/5_2_grt.odb ODB_OUT=$(TOP)/5_3_route.odb \

@@ -190,3 +190,138 @@ not measured. The 15 slew failures of placement (up to 30 ps over the 320 ps
 limit) are still there. Scan shift paths were not repaired for hold, since
 the functional constraints hold ``scan_en`` at 0. Antennas, IR drop and the
 tile's timing views after the tree were not run.
+
+=======================================
+Run T5: tile with scan, routed, with ECO
+=======================================
+
+Run T5 carries the tile from synthesis to GDS on commit ``1413682`` and
+its ECO stage on commit ``ed92c62``, with ``make tile-views``. The stages
+are those of T4 with three changes, each from a finding of T4: the scan
+chains are stitched after global placement (``flow/scan_stitch.py``), the
+global-route stage repairs slew, setup and hold on the router's estimates
+inside an incremental route, and hold is repaired in the shift mode as well
+(``scan_en`` and ``test_mode`` held at 1, ``repair_hold_modes`` in
+``flow/common.tcl``). Detailed routing runs on eight threads and the other
+stages on four. The hold margin is 10 ps.
+
+1 Scan
+======
+
+The 3,024 scan flops form two chains of 1,512 flops each, from
+``scan_in[k]`` to ``scan_out[k]``, in a serpentine of 8 um columns. There is
+one clock, so no lockup latch is needed. Both chains have an even number of
+flops, so a bit leaves a chain as it entered. The scan shift simulation
+(``tests/scan``) shifts a random stream through both chains of the stitched
+placement and of the tree's database and sees it return after exactly 1,512
+cycles; a copy with two SI pins crossed between the chains, and one with an
+SI pin left open, both fail.
+
+2 Timing and area
+=================
+
+Setup is at SS and hold at SS and FF, in a session that loads both corners.
+The following table gives the figures after each stage.
+
+================================  ==========  ==========  ==========  ======  ======  =====
+Stage                             SS setup    SS hold     FF hold     Cells   Util.   SLVT
+================================  ==========  ==========  ==========  ======  ======  =====
+Placement (ideal clocks)          +44.1 ps    -           -           54,767  61.5%   25.7%
+Tree built, before repair         -21.1 ps    -58.3 ps    -           -       -       -
+Tree, after repair                +41.1 ps    +12.4 ps    +8.0 ps     56,259  63.4%   25.1%
+Global route, before repair       -17.1 ps    +1.4 ps     -1.5 ps     -       -       -
+Global route, after repair        +7.4 ps     +17.3 ps    +8.9 ps     56,366  63.5%   25.2%
+Detailed route, extracted         +12.2 ps    +12.0 ps    +7.8 ps     56,366  63.5%   25.2%
+================================  ==========  ==========  ==========  ======  ======  =====
+
+The clock tree reaches the registers between 284.7 and 381.9 ps at SS
+(97.2 ps of skew). Repair at global route removed the 15 slew failures of
+placement and the setup misses that T4 left behind the clock gates.
+
+3 Routing
+=========
+
+Detailed routing ended with no violation after seven iterations in 39
+minutes (43.6 minutes for the stage, 16.6 GB peak), as the log shows::
+
+    [INFO DRT-0199]   Number of violations = 13014.
+    [INFO DRT-0199]   Number of violations = 2148.
+    [INFO DRT-0199]   Number of violations = 1564.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+T4's second pass had left 4,026 violations. The kit's LEFs carry no antenna
+rules, so ``check_antennas`` finds nothing, as ``signoff`` also says.
+
+4 Sign-off of the routed tile
+=============================
+
+A full ``signoff run`` on the routed tile before the ECO (build folder
+``build/signoff/neuron_tile``) passed 23 checks, among them timing in both
+modes at SS, TT and FF, DRC, LVS, IR, power, equivalence, the RTL check,
+coverage and mutants. Its timing figures are given in the following table.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       SS setup    TT setup    FF setup    SS hold     TT hold     FF hold
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func       +12.2 ps    +366.7 ps   +434.9 ps   +10.4 ps    +15.1 ps    +7.0 ps
+shift      +7,175.8    +7,269.1    +7,309.9    +10.4 ps    +15.1 ps    +7.0 ps
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+It failed four checks:
+
+- ``structure``: ``test_mode`` is unread in the tile, which has no reset
+  synchroniser to bypass. It is now listed under ``[[allow]]`` with that
+  reason.
+- ``electrical``: one slew of 353 ps against 320 ps at
+  ``param_data_q[24]``, and 21 input ports that reach a register with no
+  buffer between. Setup repair had removed the floorplan's port buffers
+  (its ``UnbufferMove``), which left a long port wire on a register's D pin.
+- ``gatesim``: every run of the top's bench with the tile's netlist stopped
+  at 1 ns on the SRAM wrapper's ``single_port`` assertion. The gate
+  simulation starts from a random state, and the enables hold their random
+  values until the reset reaches their registers. The assertion is now
+  held off while the reset port is asserted (commit ``ed92c62``).
+- ``record``: no row in ``runs/signoff.csv`` yet.
+
+The ECO stage (``flow/tile/eco.tcl``, ``make tile-eco``) puts a ``BUFx4``
+back beside each of the 22 inputs that reach logic other than a buffer,
+repairs slew, setup and hold on the extracted wires, legalizes only the new
+and resized cells and routes again the nets whose pins changed.
+
+5 ECO
+=====
+
+The ECO added the 22 port buffers, 16 buffers from slew repair and 52
+hold buffers (33 endpoints were below the 10 ps margin at FF, none below
+0), and routed the 44 nets on new or moved cells again. Without guides from
+a global route, the router's first pass over the whole tile took 8.7
+minutes and left 1,044 violations, which fell to 0 in four more iterations
+(25 minutes for the route, 32 for the stage)::
+
+    [INFO DRT-0199]   Number of violations = 1044.
+    [INFO DRT-0199]   Number of violations = 422.
+    [INFO DRT-0199]   Number of violations = 422.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the extracted wires the ECO'd tile has +14.8 ps of setup at SS and
++25.5 ps and +9.1 ps of hold at SS and FF, with 56,456 cells (72.5% RVT,
+25.2% SLVT). Its insertion delay at SS is 285.5 to 382.3 ps. The views for
+the top are written from this database, one corner a session.
+
+.. image:: img/neuron_tile_gds.png
+   :width: 320px
+
+The picture shows M2 to M6 of the tile's GDS. The M6 straps of the grid
+run east to west; the pins are on the west and east edges and, for scan and
+test, on the south edge, which faces the spine.
+
+.. image:: img/neuron_tile_route.png
+   :width: 320px
+
+In the placement picture of the final database the parameter store
+(orange) lies along the west edge beside its pins, the two lanes (green and
+purple) share the middle, and the clock gates are black.

@@ -1,11 +1,15 @@
 # ============================================================================
-# cts.tcl : clock tree of neuron_engine, then setup and hold repair
+# cts.tcl : clock tree of neuron_engine, then setup and hold repair at SS
 # ============================================================================
 
-source $::env(FLOW_DIR)/corners.tcl
+# One corner only. With SS and FF in one session the AXI clock takes the
+# slow corner's latency up to its gate at the fast corner too, and hold
+# repair chased 2,325 misses that no single corner has, until it ran out of
+# buffers (RSZ-0060, 8,879 hold buffers). FF hold is repaired in a session
+# of its own (hold.tcl).
+
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
-source $::env(FLOW_DIR)/corner_report.tcl
 read_db $::env(ODB_IN)
 read_sdc $::env(SDC)
 set_dont_use $dont_use
@@ -318,7 +322,7 @@ set_propagated_clock [all_clocks]
 legalize
 estimate_parasitics -placement
 report_stage 5_1_cts_built
-report_corners 5_1_cts_built
+report_clock_latency -digits 1 > $::env(REPORT_DIR)/5_1_cts_built_latency.txt
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair
@@ -337,5 +341,5 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 5_1_cts
-report_corners 5_1_cts
+report_clock_latency -digits 1 > $::env(REPORT_DIR)/5_1_cts_latency.txt
 write_db $::env(ODB_OUT)

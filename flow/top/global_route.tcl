@@ -1,0 +1,59 @@
+# ============================================================================
+# global_route.tcl : global routing of neuron_engine, repair at SS
+# ============================================================================
+
+# SS only, for the reason given in cts.tcl. FF hold was repaired after the
+# tree and is judged again on the routed database.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_db $::env(ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_parasitics
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# Each level gives its own adjustments (GRT_ADJUST, pairs of layers and
+# the share of their tracks kept back).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $::env(REPORT_DIR)/5_2_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage 5_2_grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# The wires found by the router are longer than the placement's estimate,
+# which breaks a few slews and costs setup behind the clock gates (run T4:
+# -18.6 ps and 15 slew failures). Repair runs inside an incremental route, so
+# that only the nets it touches are routed again.
+global_route -start_incremental
+repair_design_all
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_hold_modes $::env(HOLD_MARGIN)
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_2_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 5_2_grt
+write_db $::env(ODB_OUT)
