@@ -8,8 +8,10 @@ Runs
 ====
 
 Every run that decided something is listed in the following table, failed
-ones too. Timing is setup at SS with ideal clocks, 5% derate and 40 ps
-uncertainty; hold is the worst hold slack at SS before any hold repair.
+ones too. Timing is setup at SS, 5% derate and 40 ps uncertainty, with
+ideal clocks up to placement and extracted wires after routing. Hold is the
+worst hold slack at SS before any hold repair up to placement, and at FF
+after routing.
 Stages that a run did not reach are marked with a dash. The records give the
 reports, the causes and the fixes.
 
@@ -28,6 +30,9 @@ P3     7d7276b    top     placement           -7.4 ps    -36.3 ps      +52 ps   
 T3     deabf6a    tile    placement           +42.8 ps   0             -         -         -      54,740 cells, 61.5%      ``tile-place.rst``
 P4     deabf6a    top     placement           -1.7 ps    -1.7 ps       +51 ps    -         -      30,862 cells, 53.0%      ``top-place.rst``
 T4     87b266d    tile    global route        -18.6 ps   -184.5 ps     -61 ps    0         -      55,701 cells, 63.0%      ``tile-route.rst``
+P5     1413682    top     placement, scan     -94.0 ps   -693.5 ps     -         -         -      30,917 cells, 53.0%      ``top-route.rst``
+T5     1413682    tile    GDS, ECO            +14.8 ps   0             +9.1 ps   0         0      56,456 cells, 63.5%      ``tile-route.rst``
+       ed92c62
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

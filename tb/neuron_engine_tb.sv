@@ -1189,8 +1189,10 @@ module neuron_engine_tb;
       end
     join_none
 
-    // Both resets from time zero; outputs are judged only once they have acted.
-    repeat (2) @(posedge clk);
+    // Both resets from time zero; outputs are judged only once they have
+    // acted, which takes the synchroniser's stages and one more edge for the
+    // registers that they reset.
+    repeat (SYNC_CYCLES + 1) @(posedge clk);
     started = 1'b1;
     run_commands();
 
