@@ -91,12 +91,13 @@ set_output_delay {*}$core_side -min 0   [get_ports axi_phase]
 # ----------------------------------------------------------------------------
 
 # With scan_en at 0 the scan ports carry nothing, yet a chain still joins
-# them to scan flops across the die. They keep their paths with the whole
-# cycle inside the block, as if the outside register sat at the pin.
-set_input_delay  {*}$core_side -max 0 [get_ports scan_in*]
-set_input_delay  {*}$core_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 0 [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+# them to scan flops across the die. They keep their paths with all but
+# 100 ps of the cycle inside the block, as if the outside register sat
+# beside the pin.
+set_input_delay  {*}$core_side -max 100 [get_ports scan_in*]
+set_input_delay  {*}$core_side -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
+set_output_delay {*}$core_side -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -47,6 +47,17 @@ lib  = { slow = "build/neuron_tile/views/neuron_tile_SS.lib", typical = "build/n
 
 # The locked limits budget only the scan ports in shift mode; the other
 # ports get the same quarter of the 10 ns shift period.
+# With scan_en at 0 the scan ports carry nothing. In the functional mode
+# they keep their paths with all but 100 ps of the cycle inside the block,
+# as if the outside register sat beside the pin.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
