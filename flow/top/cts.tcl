@@ -46,29 +46,6 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_enable -repair_clock_nets
 
-# The latency balancer finds no timing path through the AXI clock gate
-# (CTS-0179) and pads the gate's input with some 20 delay buffers, which put
-# the AXI registers 1.5 ns after the core's (run P5). They are removed, so
-# that the gate hangs on its leaf like the other clock gates.
-set pads {}
-set net [[$block findInst u_clock_divider.u_axi_gate.u_icg] findITerm CLK]
-set net [$net getNet]
-while {1} {
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {$driver eq "" || ![string match delaybuf* [$driver getName]]} break
-  lappend pads [$driver getName]
-  set net [[$driver findITerm A] getNet]
-}
-if {[llength $pads] > 0} {
-  remove_buffers {*}$pads
-}
-puts "AXI clock gate: [llength $pads] delay buffers removed"
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -105,13 +82,13 @@ proc core_tree_buffers {} {
   return $found
 }
 
-# Mean arrival at the core registers
-proc mean_register_arrival {} {
+# Mean arrival at the registers of a clock
+proc mean_register_arrival {{clock clk}} {
   set total 0.0
   set count 0
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || [get_full_name [get_property $pin clocks]] ne "clk"} continue
+    if {$arrival eq "" || [get_full_name [get_property $pin clocks]] ne $clock} continue
     set total [expr {$total + $arrival}]
     incr count
   }
@@ -218,8 +195,12 @@ proc hook {pin tap expected target} {
   puts [format "%-40s from %-36s expected %6.1f ps, target %6.1f ps" $name [$net getName] $expected $target]
 }
 
+proc pin_name {pin} {
+  return [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
 proc pin_arrival {pin} {
-  return [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
+  return [get_property [get_pins [pin_name $pin]] arrival_max_rise]
 }
 
 set tile_pins {}
@@ -232,11 +213,57 @@ foreach pin $macro_pins {
   }
 }
 
-# Tiles on the trunk
+# The AXI clock gate drives the whole AXI tree, which its ICGx1 did with a
+# slew of 279 ps and 158 ps of delay (run P6), so it is sized up. Its tree
+# is as deep as the core's below the trunk, so the gate is hung like a
+# tile, leading the core registers by the depth of the AXI tree.
+set axi_gate [$block findInst u_clock_divider.u_axi_gate.u_icg]
+replace_cell [get_cells [$axi_gate getName]] ICGx4_ASAP7_75t_R
+estimate_parasitics -placement
+set axi_pin [$axi_gate findITerm CLK]
+set axi_depth [expr {[mean_register_arrival axi_clk] - [pin_arrival $axi_pin]}]
+$axi_pin disconnect
+
+# The latency balancer finds no timing path through the AXI clock gate
+# (CTS-0179) and pads the gate's input to the register tree's depth, which
+# put the AXI registers 1.5 ns after the core's (run P5). The pads that fed
+# only the gate are left without a load and are removed. Pads shared with
+# other clock gates stay (run P6 removed them too, and those gates' branches
+# then led the registers by 140 ps).
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    set loads 0
+    foreach term [$out getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "AXI clock gate: $removed delay buffers left without a load removed"
+
+# Tiles and the AXI gate on the trunk
+set targets {}
+foreach pin $tile_pins {
+  dict set targets [pin_name $pin] $tile_insertion
+}
+dict set targets [pin_name $axi_pin] $axi_depth
 set taps [trunk_taps]
 set branch [lindex [lindex $taps end] 0]
-foreach pin $tile_pins {
-  hook $pin {*}[best_tap $taps $pin $tile_target $unit] $tile_target
+foreach pin [concat $tile_pins [list $axi_pin]] {
+  set target [expr {$register_arrival - [dict get $targets [pin_name $pin]]}]
+  hook $pin {*}[best_tap $taps $pin $target $unit] $target
 }
 estimate_parasitics -placement
 repair_clock_nets
@@ -245,8 +272,9 @@ estimate_parasitics -placement
 # Delay of the tree below the trunk
 set register_arrival [mean_register_arrival]
 set lateness -1e18
-foreach pin $tile_pins {
-  set lateness [expr {max($lateness, [pin_arrival $pin] - ($register_arrival - $tile_insertion))}]
+foreach pin [concat $tile_pins [list $axi_pin]] {
+  set lead [dict get $targets [pin_name $pin]]
+  set lateness [expr {max($lateness, [pin_arrival $pin] - ($register_arrival - $lead))}]
 }
 set shift [expr {$lateness > 0 ? int(ceil(($lateness + 5.0) / 30.0)) : 0}]
 for {set index 0} {$index < $shift} {incr index} {
@@ -261,7 +289,7 @@ for {set index 0} {$index < $shift} {incr index} {
 }
 estimate_parasitics -placement
 set register_arrival [mean_register_arrival]
-puts [format "tiles up to %.1f ps late; tree delayed by %d buffers, core registers at %.1f ps" \
+puts [format "trunk pins up to %.1f ps late; tree delayed by %d buffers, core registers at %.1f ps" \
   $lateness $shift $register_arrival]
 
 # SRAMs on the tree
@@ -277,36 +305,32 @@ estimate_parasitics -placement
 # Delay buffers in front of each pin that is early, in three rounds that
 # never overshoot by more than a buffer
 set register_arrival [mean_register_arrival]
-set targets {}
-foreach pin $tile_pins {
-  dict set targets [[$pin getInst] getName] [expr {$register_arrival - $tile_insertion}]
-}
 foreach pin $sram_pins {
-  dict set targets [[$pin getInst] getName] $register_arrival
+  dict set targets [pin_name $pin] 0.0
 }
+set hung [concat $macro_pins [list $axi_pin]]
 foreach round {1 2 3} {
-  foreach pin $macro_pins {
-    set inst [$pin getInst]
-    set name [$inst getName]
-    set missing [expr {[dict get $targets $name] - [pin_arrival $pin]}]
+  foreach pin $hung {
+    set name [pin_name $pin]
+    set missing [expr {$register_arrival - [dict get $targets $name] - [pin_arrival $pin]}]
     set count [expr {int(floor($missing / 30.0))}]
     set box [$pin getBBox]
     set location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
-    set label [regsub -all {\W+} $name _]
+    set label [regsub -all {\W+} [[$pin getInst] getName] _]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name/clk]]] \
-        -load_pins [get_pins $name/clk] -location $location -buffer_name clock_pad_${label}_${round}_$index
+      insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+        -load_pins [get_pins $name] -location $location -buffer_name clock_pad_${label}_${round}_$index
     }
   }
   estimate_parasitics -placement
 }
 
 set register_arrival [mean_register_arrival]
-puts [format "core registers at %.1f ps" $register_arrival]
-foreach pin $macro_pins {
-  set name [[$pin getInst] getName]
-  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts [format "clock pin %-40s %7.1f ps, target %7.1f ps" $name $arrival [dict get $targets $name]]
+puts [format "core registers at %.1f ps, AXI registers at %.1f ps" $register_arrival [mean_register_arrival axi_clk]]
+foreach pin $hung {
+  set name [pin_name $pin]
+  puts [format "clock pin %-44s %7.1f ps, target %7.1f ps" $name [pin_arrival $pin] \
+    [expr {$register_arrival - [dict get $targets $name]}]]
 }
 
 # ----------------------------------------------------------------------------
