@@ -325,3 +325,36 @@ test, on the south edge, which faces the spine.
 In the placement picture of the final database the parameter store
 (orange) lies along the west edge beside its pins, the two lanes (green and
 purple) share the middle, and the clock gates are black.
+
+6 Sign-off after the ECO
+========================
+
+``signoff run signoff/neuron_tile.toml --record`` on the ECO'd tile, with
+the bench change of commit ``d5fe76c`` (outputs judged only once the first
+reset has acted), ended::
+
+    SIGNOFF PASS neuron_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Its timing is given in the following table (slack in ps).
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       SS setup    TT setup    FF setup    SS hold     TT hold     FF hold
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func       +14.8       +366.6      +429.3      +23.0       +12.4       +7.0
+shift      +7,161.5    +7,252.6    +7,304.3    +23.0       +12.4       +7.0
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+FF hold reads +7.0 ps in the tool's session with FF alone, against +9.1 ps in
+the flow's session with SS and FF, which is the difference of the FF
+Liberty's extra XOR arcs noted under run T4. The tile's power on the top's
+workload is 2.10 mW and its wire 287,750 um. The gate simulation passed all
+18 runs (nine tests, synthesis and final netlists, three random starts and
+all ones). Mutants: 26 of 30 and 18 of 20 caught. The survivors are listed
+in ``signoff/pending``. The main figures are in ``runs/signoff.csv``.
+
+The project's own checks on the final database passed: Vt mix 25.2% SLVT and
+72.6% RVT (fill, decap and taps left out), utilization 63.1% against the
+allowed 56 to 68%, pin sides, signal and supply layers, all 3,024 scan flops
+on a chain, and the scan shift of both chains (``make scan-shift``,
+1,640 cycles, 118 s).
