@@ -664,8 +664,10 @@ value.
 
 The tables of sections 11.1 and 11.2 give the plan's estimates from 0.13 um2
 per cell. The outlines were set again from the first synthesis, as given in
-the following table (runs T3 and P4), and each level's die and core are
-recorded here again when the RTL is frozen.
+the following table (runs T3 and P4). The RTL is frozen at commit
+``ed92c62`` with these outlines, which are held from then on as each level's
+area goal. After routing (runs T5 and P7) the tile's core is 63.1% and the
+top's 53.0% full.
 
 =========  ============================  ============================  ===========
 Level      Core                          Die                           Utilization

@@ -333,7 +333,7 @@ def source_of(net, depth=16):
     for _ in range(depth):
         if net is None:
             return None
-        ports = [term.getName() for term in net.getBTerms()]
+        ports = [term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT"]
         if ports:
             return ports[0]
         drivers = [term for term in net.getITerms() if term.isOutputSignal()]
@@ -366,23 +366,38 @@ for _ in range(2):
         source = source_of(data.getNet()) if data is not None else None
         if not isinstance(source, str) and source is not None and source.getName() in excepted:
             excepted.add(inst.getName())
-plain = [inst for inst in others if inst.getName() not in excepted]
+# Lockup latches sit in the chains where a chain passes between clock
+# branches; flow/scan_stitch.py names them scan_lockup_*.
+def lockup(inst):
+    return inst.getMaster().getName().startswith("DLL") and inst.getName().startswith("scan_lockup_")
+
+
+lockups = [inst for inst in others if lockup(inst)]
+plain = [inst for inst in others if inst.getName() not in excepted and not lockup(inst)]
 judge(not plain and scan_flops, "scan flops",
-      f"{len(scan_flops)} scan flops, {len(excepted)} reset synchroniser stages excepted, {len(plain)} plain"
+      f"{len(scan_flops)} scan flops, {len(excepted)} reset synchroniser stages excepted, "
+      f"{len(lockups)} lockup latches, {len(plain)} plain"
       + ("" if not plain else ": " + ", ".join(inst.getName() for inst in plain[:5])))
 
-# Until the chains are stitched, SI follows D: the same net, or a buffered
-# copy of it after repair. A stitched SI comes from another scan flop or a
-# scan_in port.
-stitched = 0
-for inst in scan_flops:
-    data = source_of(inst.findITerm("D").getNet())
-    scan_input = source_of(inst.findITerm("SI").getNet())
-    if scan_input is None or scan_input == data:
+# Each chain is traced back from its scan_out port, through SI pins and
+# lockup latches, to a scan_in port or, at the top, a tile's scan output.
+# Before stitching a scan_out port is tied low and no flop is reached.
+stitched_flops = set()
+for port in block.getBTerms():
+    if not port.getName().startswith("scan_out"):
         continue
-    if (isinstance(scan_input, str) and scan_input.startswith("scan_in")) or \
-       (not isinstance(scan_input, str) and scan_input.getMaster().getName().startswith("SDF")):
-        stitched += 1
+    source = source_of(port.getNet())
+    for _ in range(len(scan_flops) + 16):
+        if source is None or isinstance(source, str) or source.getMaster().isBlock():
+            break
+        if lockup(source):
+            source = source_of(source.findITerm("D").getNet())
+        elif source.getMaster().getName().startswith("SDF") and source.getName() not in stitched_flops:
+            stitched_flops.add(source.getName())
+            source = source_of(source.findITerm("SI").getNet())
+        else:
+            break
+stitched = len(stitched_flops)
 if stitched == 0:
     record("OPEN", "scan chains", f"not yet stitched: SI follows D on all {len(scan_flops)} scan flops")
 else:

@@ -31,8 +31,10 @@ T3     deabf6a    tile    placement           +42.8 ps   0             -        
 P4     deabf6a    top     placement           -1.7 ps    -1.7 ps       +51 ps    -         -      30,862 cells, 53.0%      ``top-place.rst``
 T4     87b266d    tile    global route        -18.6 ps   -184.5 ps     -61 ps    0         -      55,701 cells, 63.0%      ``tile-route.rst``
 P5     1413682    top     placement, scan     -94.0 ps   -693.5 ps     -         -         -      30,917 cells, 53.0%      ``top-route.rst``
-T5     1413682    tile    GDS, ECO            +14.8 ps   0             +9.1 ps   0         0      56,456 cells, 63.5%      ``tile-route.rst``
+T5     1413682    tile    GDS, ECO            +14.8 ps   0             +7.0 ps   0         0      56,456 cells, 63.1%      ``tile-route.rst``
        ed92c62
+P6     ed92c62    top     global route        -339.5 ps  -65,119 ps    -         -         -      stopped at global route  ``top-route.rst``
+P7     e1b82da    top     GDS                 -10.6 ps   -10.6 ps      -17.8 ps  0         0      35,031 cells, 53.0%      ``top-route.rst``
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -70,6 +70,39 @@ load_ff   = 5.0
 # Scan
 # ----------------------------------------------------------------------------
 
+# The register block ignores address bits 1:0 and answers only OKAY and
+# SLVERR, whose bit 0 is 0 (interface, section 5.1).
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "address bits 1:0 are ignored; every register is a 32-bit word"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY and SLVERR only, whose bit 0 is 0"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Each reset port is asserted asynchronously and released through a
+# two-stage synchroniser in the domain it resets (specification, section on
+# resets). In the shift mode test_mode bypasses the synchronisers.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.stable"]
+modes  = ["func"]
+reason = "core reset, released through reset_sync in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_axi_reset.meta", "u_axi_reset.stable", "u_axi_reset_core.meta", "u_axi_reset_core.stable"]
+modes  = ["func"]
+reason = "AXI reset, released through reset_sync in the AXI domain and again in the core domain"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

@@ -41,9 +41,25 @@ def test_pin_on_wrong_edge_fails():
     assert bad_pins and bad_pins[0].startswith("FAIL") and PORT in bad_pins[0], bad.stdout
 
 
+def test_cut_scan_chain_fails():
+    assert os.path.isfile(DATABASE), f"no placed database {DATABASE}; run the flow first"
+    os.makedirs(os.path.dirname(BAD), exist_ok=True)
+    cut = os.path.join(os.path.dirname(BAD), "cut_chain.odb")
+    made = openroad("tests/floorplan/cut_chain.py", DATABASE, cut)
+    assert made.returncode == 0, made.stdout + made.stderr
+
+    good = check(DATABASE)
+    bad = check(cut)
+    good_chains = [line for line in good.stdout.splitlines() if "scan chains" in line]
+    bad_chains = [line for line in bad.stdout.splitlines() if "scan chains" in line]
+    assert good_chains and good_chains[0].startswith("PASS"), good.stdout
+    assert bad.returncode == 1, bad.stdout + bad.stderr
+    assert bad_chains and bad_chains[0].startswith("FAIL"), bad.stdout
+
+
 if __name__ == "__main__":
     failed = 0
-    for test in (test_database_exists, test_pin_on_wrong_edge_fails):
+    for test in (test_database_exists, test_pin_on_wrong_edge_fails, test_cut_scan_chain_fails):
         try:
             test()
             print(f"PASS  {test.__name__}")
