@@ -199,8 +199,17 @@ crossings         the two reset synchronisers had no ``[[crossing]]`` entry;
 ================  =============================================================
 
 A run of ``structure`` and ``crossings`` alone with the entries added since
-passes both. LVS, grid, equivalence, macros, placement, power, the SDC and
-constraint checks, bench and coverage passed.
+passes both. The run ended::
+
+    SIGNOFF FAIL neuron_engine (not signed off): 22 passed; failed: gatesim,
+    structure, crossings, ir, slack, clocks, electrical
+
+DRC (411 of the die's 2,052 windows, the two SRAMs taken as their LEF pins,
+61 minutes), LVS, routing, grid, equivalence, the RTL check, macros,
+placement, power (61.8 mW on the workload, each tile at its own run's
+2.1 mW and the SRAMs at what their Liberty gives), the SDC and constraint
+checks, bench, coverage, mutants and levels passed. The main figures are in
+``runs/signoff.csv``.
 
 The routed flow's own two-corner report had shown hold of -59.4 ps at SS and
 -123.8 ps at FF; with one corner loaded at a time, ``signoff`` finds at most

@@ -26,6 +26,8 @@ commit `e1b82da`). The RTL is frozen at commit `ed92c62`. The design is
 | Tile setup, SS, 1.25 ns | met | +14.8 ps (signoff) | T5 |
 | Tile hold, SS / TT / FF | met | +23.0 / +12.4 / +7.0 ps (signoff) | T5 |
 | Tile DRC, LVS, IR, equivalence | clean | passed (signoff) | T5 |
+| Top DRC, LVS, equivalence | clean | passed (signoff) | P7 |
+| Top IR drop | at most 2% | VDD passes, VSS 5.7% (signoff) | P7 |
 | Top setup, SS | met | -10.6 ps on one endpoint (signoff); -29.8 ps flat with the tiles' netlists | P7 |
 | Top hold, SS / TT / FF | met | -15.1 / -18.7 / -17.8 ps functional, down to -31.5 ps in shift (signoff) | P7 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.2% SLVT, 72.6% RVT | T5 |
@@ -62,9 +64,11 @@ buffers, with both modes timed at SS, TT and FF (+14.8 ps setup at SS,
 simulation, coverage and mutants. Its figures are in `runs/signoff.csv`.
 
 The top (run P7) reached GDS with no routing violation, and its full
-`signoff` run is not signed off. LVS, grid, equivalence, macros, placement,
-power, the SDC checks, bench and coverage pass. The misses are listed
-below.
+`signoff` run ends in SIGNOFF FAIL with 22 checks passed: DRC, LVS, routing,
+grid, equivalence, the RTL check, macros, placement, power (61.8 mW), the SDC
+and constraint checks, bench, coverage, mutants and levels pass. Structure
+and crossings failed there for entries that the configuration lacked and now
+has. The other misses are listed below.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -80,7 +84,6 @@ Open, each with its figure in `signoff/pending`:
   a tile simulated as RTL from a random start, before the core reset has
   reached the lane. The assertion needs the same hold-off that the SRAM
   wrappers' got.
-- Levels: the tile passes on its own, but the top is not signed off.
 - Flat timing (`make flat-timing`): setup -29.8 ps at SS on the same path as
   the top's own run, 19 ps worse than through the tile's view; hold -15.5 ps
   at FF on 53 AXI register endpoints.
