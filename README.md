@@ -33,7 +33,7 @@ commit `e1b82da`). The RTL is frozen at commit `ed92c62`. The design is
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.2% SLVT, 72.6% RVT | T5 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 7.7% SLVT, 80.9% RVT | P7 |
 | Tile cells | plan 22,000 | 54,425 after synthesis, 56,456 routed | T5 |
-| Top own cells | plan 16,000 | 27,202 after synthesis, 35,031 routed | P7 |
+| Top own cells | plan 16,000 | 27,355 after synthesis, 35,031 routed | P7 |
 | Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 63.1% routed | T5 |
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.0% routed | P7 |
 | Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P7 |
@@ -91,8 +91,8 @@ Open, each with its figure in `signoff/pending`:
   the register block is not held to the south edge.
 - Scan: the top's shift simulation uses a stand-in of each tile's two chains
   (the tiles' own gates are shifted in the tile's run).
-- Size: 54,425 cells a tile and 27,202 in the top after synthesis, against
-  the plan's 22,000 and 16,000 (about 462,600 cells in all against 192,000).
+- Size: 54,425 cells a tile and 27,355 in the top after synthesis, against
+  the plan's 22,000 and 16,000 (about 462,800 cells in all against 192,000).
   The locked size bounds (1.5 times 44,000 and 32,000) hold.
 - The nine bench runs take 49 to 51 s together, against the 40 s that
   `signoff` advises for gate simulation and mutants.
