@@ -90,3 +90,7 @@ max = 20
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+[[goal]]
+figure = "die_area_um2"
+max = 197424
