@@ -158,13 +158,17 @@ tile-route: tile-cts
 	  env $(TILE_ENV) ODB_IN=$(TILE)/5_2_grt.odb ODB_OUT=$(TILE)/5_3_route.odb SDC=$(TILE_SDC) \
 	  $(OPENROAD_ROUTE) flow/detail_route.tcl
 
-# Last violations of the routed tile, by ECO
+# Last violations of the routed tile, by ECO. Flat timing reads hold inside
+# a tile 4 to 6 ps worse than the tile alone, so the ECO repairs hold to
+# 15 ps, against the 10 ps of the earlier stages.
+TILE_ECO_HOLD_MARGIN := 15
+
 tile-eco: tile-route
 	$(STAMP) $(TILE)/5_4_eco.stamp --log $(TILE)/logs/5_4_eco.log \
 	  --inputs $(TILE)/5_3_route.odb $(TILE)/5_3_route.spef $(TILE_SDC) $(COMMON) $(TILE_CORNERS) \
 	  flow/tile/eco.tcl --outputs $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef -- \
 	  env $(TILE_ENV) ODB_IN=$(TILE)/5_3_route.odb ODB_OUT=$(TILE)/5_4_eco.odb SDC=$(TILE_SDC) \
-	  SPEF_IN=$(TILE)/5_3_route.spef SPEF_OUT=$(TILE)/5_4_eco.spef HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	  SPEF_IN=$(TILE)/5_3_route.spef SPEF_OUT=$(TILE)/5_4_eco.spef HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/tile/eco.tcl
 
 tile-final: tile-eco
@@ -197,11 +201,12 @@ tile-views: $(if $(filter $(TILE)/6_final.odb,$(VIEW_ODB)),tile-final)
 	for corner in SS TT FF; do \
 	  $(STAMP) $(TILE)/5_views_$$corner.stamp --log $(TILE)/logs/5_views_$$corner.log \
 	    --inputs $(VIEW_ODB) $(VIEW_SPEF) $(TILE_SDC) $(COMMON) flow/tile/views.tcl \
-	    --outputs $(VIEW_DIR)/neuron_tile_$$corner.lib -- \
+	    --outputs $(VIEW_DIR)/neuron_tile_$$corner.lib $(VIEW_DIR)/neuron_tile_$${corner}_insertion.txt -- \
 	    env CORNER=$$corner ODB_IN=$(VIEW_ODB) SPEF="$(VIEW_SPEF)" SDC=$(TILE_SDC) VIEW_DIR=$(VIEW_DIR) \
 	    $(OPENROAD) flow/tile/views.tcl || exit 1; \
 	done
-	cd $(VIEW_DIR) && sha256sum neuron_tile.lef neuron_tile_SS.lib neuron_tile_TT.lib neuron_tile_FF.lib > READY
+	cd $(VIEW_DIR) && sha256sum neuron_tile.lef neuron_tile_SS.lib neuron_tile_TT.lib neuron_tile_FF.lib \
+	  neuron_tile_SS_insertion.txt > READY
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -240,3 +245,5 @@ early-tile:
 
 include ci.mk
 include signoff.mk
+-include flow/vt.mk
+-include flow/handoff.mk

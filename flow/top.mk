@@ -17,7 +17,7 @@ TOP_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 TOP_ENV := MACRO_LEF="$(TOP_MACRO_LEF)" MACRO_LIBERTY="$(TOP_MACRO_LIB)" \
            TOP_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORT)
 
-.PHONY: top top-floorplan top-pdn top-place top-cts top-route top-final top-check top-image floorplan-check
+.PHONY: top top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-check top-image floorplan-check
 
 top: top-place
 
@@ -105,9 +105,10 @@ TOP_GRT_ADJUST   := M2 0.35 M3 0.30 M4-M7 0.15
 
 top-cts: top-place
 	$(STAMP) $(TOP)/5_1_tree.stamp --log $(TOP)/logs/5_1_cts.log \
-	  --inputs $(TOP)/4_place.odb $(TOP_STAGE_TCL) flow/top/cts.tcl --outputs $(TOP)/5_1_tree.odb -- \
+	  --inputs $(TOP)/4_place.odb $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_SS_insertion.txt flow/top/cts.tcl \
+	  --outputs $(TOP)/5_1_tree.odb -- \
 	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/4_place.odb ODB_OUT=$(TOP)/5_1_tree.odb \
-	  TILE_VIEW=$(TILE_VIEWS)/neuron_tile_SS.lib SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TILE_INSERTION=$(TILE_VIEWS)/neuron_tile_SS_insertion.txt SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(OPENROAD) flow/top/cts.tcl
 	$(STAMP) $(TOP)/5_1_hold.stamp --log $(TOP)/logs/5_1_hold_ff.log \
 	  --inputs $(TOP)/5_1_tree.odb $(TOP_STAGE_TCL) flow/top/hold.tcl --outputs $(TOP)/5_1_cts.odb -- \
@@ -125,11 +126,30 @@ top-route: top-cts
 	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/5_2_grt.odb ODB_OUT=$(TOP)/5_3_route.odb \
 	  $(OPENROAD_ROUTE) flow/detail_route.tcl
 
-top-final: top-route
+# Last violations of the routed top, by ECO: slew, capacitance, setup and
+# hold at SS, then hold at FF, each corner in a session of its own. Hold is
+# repaired to 15 ps, above the 4 to 6 ps by which flat timing reads worse.
+TOP_ECO_HOLD_MARGIN := 15
+
+top-eco: top-route
+	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --outputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef -- \
+	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
+	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(STAMP) $(TOP)/5_4_eco_ff.stamp --log $(TOP)/logs/5_4_eco_ff.log \
+	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
+	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_4_eco_ss.odb ODB_OUT=$(TOP)/5_4_eco.odb \
+	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+
+top-final: top-eco
 	$(STAMP) $(TOP)/6_1_fill.stamp --log $(TOP)/logs/6_1_fill.log \
-	  --inputs $(TOP)/5_3_route.odb flow/common.tcl flow/final.tcl \
+	  --inputs $(TOP)/5_4_eco.odb flow/common.tcl flow/final.tcl \
 	  --outputs $(TOP)/6_final.odb $(TOP)/6_final.def -- \
-	  env $(TOP_ENV) ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/6_final.odb DEF_OUT=$(TOP)/6_final.def \
+	  env $(TOP_ENV) ODB_IN=$(TOP)/5_4_eco.odb ODB_OUT=$(TOP)/6_final.odb DEF_OUT=$(TOP)/6_final.def \
 	  $(OPENROAD) flow/final.tcl
 	$(STAMP) $(TOP)/6_2_gds.stamp --log $(TOP)/logs/6_2_gds.log \
 	  --inputs $(TOP)/6_final.def flow/stream.py $(TILE)/6_final.gds $(TILE_VIEWS)/neuron_tile.lef \

@@ -63,12 +63,48 @@ foreach bterm [$block getBTerms] {
 puts "port buffers added: $added"
 
 # ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+
+# The scan flops have only QN, so 65 outputs were driven by the INVx1 or
+# INVx2 that restores the polarity, wherever it sat. At the top, u_tile1's
+# rec_out_valid so drove 12.4 fF at a slew of 145 ps, and the top's first
+# buffer took 60 ps on it in flat timing against 41 ps through the view
+# (run P7). Every output now leaves from a buffer beside its pin.
+set port_driver BUFx6f_ASAP7_75t_R
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [[$term getInst] getMaster]
+    } elseif {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $driver ne "" && [string match BUF* [$driver getName]]} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set label [regsub -all {\W+} $name _]
+  insert_buffer -buffer_cell $port_driver -net [get_nets [$net getName]] -load_pins [get_ports $name] \
+    -location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]] \
+    -buffer_name port_driver_$label
+  incr added
+}
+puts "output port buffers added: $added"
+
+# ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 
 # Extracted wires where they exist; the new nets are short
 repair_design_all
-repair_timing -setup -repair_tns 100 -setup_margin 0
+# Setup repair keeps the port buffers, which it removed once before.
+repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
 repair_hold_modes $::env(HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------

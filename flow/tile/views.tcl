@@ -25,3 +25,29 @@ write_timing_model -library_name neuron_tile_$corner -cell_name neuron_tile $vie
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/neuron_tile.lef
 }
+
+# ----------------------------------------------------------------------------
+# Register insertion delay
+# ----------------------------------------------------------------------------
+
+# The view's clock tree arcs span every sink, clock gates included, and
+# their mean put the tile's registers 55 ps after the top's (run P7). The
+# top's tree aims at the registers' own mean, written here per corner.
+set total 0.0
+set count 0
+set early 1e18
+set late -1e18
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set total [expr {$total + $arrival}]
+  set early [expr {min($early, $arrival)}]
+  set late  [expr {max($late, $arrival)}]
+  incr count
+}
+if {$count == 0} {
+  error "no register clock pin is timed"
+}
+set handle [open $views/neuron_tile_${corner}_insertion.txt w]
+puts $handle [format "registers %d\nmean %.1f\nmin %.1f\nmax %.1f" $count [expr {$total / $count}] $early $late]
+close $handle

@@ -43,8 +43,11 @@ foreach inst [$block getInsts] {
 # it.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                    BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Run P7's AXI slot gates each clocked 32 registers spread over 100 um, in
+# leaves up to 45 um across, whose slew at TT reached 66.7 ps against 60.
+# Leaves are held to 30 um across.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -96,19 +99,16 @@ proc mean_register_arrival {{clock clk}} {
 }
 set register_arrival [mean_register_arrival]
 
-# A tile's registers follow its pin by the insertion delay of its view
-proc view_delay {path type} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $type]
-  if {![regexp $pattern $text -> value]} {
-    error "no $type in $path"
-  }
-  return $value
+# A tile's registers follow its pin by their mean insertion delay, which
+# the views stage writes beside the SS view. The view's own clock tree arcs
+# span the clock gates too, and the mean of those two put the tiles'
+# registers 55 ps after the top's (run P7).
+set handle [open $::env(TILE_INSERTION)]
+set text [read $handle]
+close $handle
+if {![regexp -line {^mean ([0-9.]+)$} $text -> tile_insertion]} {
+  error "no mean insertion delay in $::env(TILE_INSERTION)"
 }
-set tile_insertion [expr {([view_delay $::env(TILE_VIEW) min_clock_tree_path] +
-                           [view_delay $::env(TILE_VIEW) max_clock_tree_path]) / 2.0}]
 set tile_target [expr {$register_arrival - $tile_insertion}]
 puts [format "core registers at %.1f ps, tile insertion %.1f ps, tile pins wanted at %.1f ps" \
   $register_arrival $tile_insertion $tile_target]
@@ -122,6 +122,12 @@ puts [format "core registers at %.1f ps, tile insertion %.1f ps, tile pins wante
 # each at SS, BUFx4). Early pins then get delay buffers of their own.
 set unit [$block getDbUnitsPerMicron]
 set pad_cell BUFx4_ASAP7_75t_R
+
+# The last pad drives the pin itself. A BUFx4 there gave a tile's 12.7 fF
+# clock pin a slew of 57 ps, against the sharp edge that the view was
+# written with, and the tile's first buffers 20 ps more delay than the view
+# has (run P7).
+set pin_pad_cell BUFx12_ASAP7_75t_R
 
 proc pin_centre {pin} {
   set box [$pin getBBox]
@@ -318,7 +324,7 @@ foreach round {1 2 3} {
     set location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
     set label [regsub -all {\W+} [[$pin getInst] getName] _]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+      insert_buffer -buffer_cell $pin_pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
         -load_pins [get_pins $name] -location $location -buffer_name clock_pad_${label}_${round}_$index
     }
   }

@@ -46,8 +46,13 @@ report_stage 5_2_grt_before_repair
 # which breaks a few slews and costs setup behind the clock gates (run T4:
 # -18.6 ps and 15 slew failures). Repair runs inside an incremental route, so
 # that only the nets it touches are routed again.
+# At the top the router then lengthened the long nets over the tiles
+# further, and 54 slews ended over the limit from a 10% margin (run P7).
+# The margin here is 20%.
 global_route -start_incremental
-repair_design_all
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 repair_hold_modes $::env(HOLD_MARGIN)
 legalize

@@ -17,6 +17,7 @@ EAST_STRIP = 10.0       # collection and spike queue
 SRAM_CHANNEL = 14.0     # logic channel in front of an SRAM's pin edge
 MIN_WEST_GAP = 8.0      # from the last state SRAM to the tile array
 ROW_HALO = 1.08         # rows cut around every macro (four rows)
+SPINE_INSET = 5.4       # spine guide inside each end of the spine region
 
 # Site and track grids of the kit (um)
 SITE_X, ROW_Y = 0.054, 0.27
@@ -295,10 +296,12 @@ for inst in list(tiles.values()) + list(srams.values()):
 # and the logic between them follows by connectivity.
 
 
-def region(name, boxes, pattern):
+def region(name, boxes, pattern=None):
     area = odb.dbRegion_create(block, name)
     for x0, y0, x1, y1 in boxes:
         odb.dbBox_create(area, dbu(x0), dbu(y0), dbu(x1), dbu(y1))
+    if pattern is None:
+        return
     group = odb.dbGroup_create(area, name)
     members = 0
     for inst in block.getInsts():
@@ -318,7 +321,13 @@ def region(name, boxes, pattern):
 # only, one for collection and the spike queue at the east end of the spine
 # (about 4,000 um2), and one for the register block along the south edge.
 # Those blocks are left to the placer.
+# Legalization moved 14 of them up to 2.7 um past the region's ends (run
+# P7), so the group is placed in a guide 5.4 um shorter at each end, and the
+# spine region itself stays as planned for the checks.
 array_x1 = array_x0 + array_w
-region("spine", [(array_x0, spine_y0, array_x1 - tile_w - TILE_CHANNEL, spine_y1)], r"u_(dispatch|result)_spine")
+spine_x1 = array_x1 - tile_w - TILE_CHANNEL
+region("spine", [(array_x0, spine_y0, spine_x1, spine_y1)])
+region("spine_guide", [(array_x0 + SPINE_INSET, spine_y0, spine_x1 - SPINE_INSET, spine_y1)],
+       r"u_(dispatch|result)_spine")
 
 odb.write_db(db, out_db)

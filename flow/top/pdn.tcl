@@ -43,8 +43,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # A tile's supply pins are its own M6 straps, joined to the M7 straps above.
+# The spine's first and last rows are VSS rails 1.08 um from the tile edges
+# (155.52 and 195.48 um). With a halo of 1.08 um there, the core's M5 straps
+# stopped short of those two rails, which then drew their current along M1
+# and M2 from the spine's ends: 5.7% VSS drop in run P7 while VDD, whose
+# rails lie inside the straps, passed. A halo of 0.54 um above and below the
+# tiles lets the straps reach the rails (8 more via stacks on VSS).
 define_pdn_grid -macro -name tile -cells neuron_tile -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+  -halo {1.08 0.54 1.08 0.54} -grid_over_boundary
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.tcl : repair of the routed neuron_engine, one corner a session
+# ============================================================================
+
+# SS repairs slew, capacitance, setup and SS hold; FF repairs hold alone.
+# Each round reroutes the nets it touched and extracts again, so the next
+# round and sign-off read the wires as they are.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/report.tcl
+read_db $::env(ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $::env(SPEF_IN)
+
+set stage 5_4_eco_[string tolower $corner]
+set block [ord::get_db_block]
+report_stage ${stage}_before
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/${stage}_electrical_before.txt
+
+# Cells of the routed top as they are
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Run P7 left 54 slews over the limit, on nets that the router made longer
+# than the global route's estimate after repair had left them 10% inside
+# it. On extracted wires a 20% margin covers what the reroute of the
+# repaired nets adds.
+if {$corner eq "SS"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
+}
+
+# Flat timing reads hold 4 to 6 ps worse than a level alone, so hold is
+# repaired to HOLD_MARGIN, above that gap.
+repair_hold_modes $::env(HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Legal placement of the new cells
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Nets on a new, resized or moved cell lose their wires and are routed again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      odb::dbWire_destroy $wire
+      incr touched
+      break
+    }
+  }
+}
+puts "cells added: [expr {[llength [$block getInsts]] - [array size before]}], nets rerouted: $touched"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route and extract
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1
+write_db $::env(ODB_OUT)
+
+set violations 0
+if {[file exists $::env(REPORT_DIR)/${stage}_drc.rpt]} {
+  set handle [open $::env(REPORT_DIR)/${stage}_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "drc violations after the ECO: $violations"
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF_OUT)
+read_spef $::env(SPEF_OUT)
+report_stage $stage
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/${stage}_electrical.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/${stage}_hold.txt
