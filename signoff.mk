@@ -7,20 +7,32 @@ FLAT_OUT    := build/flat-timing
 
 .PHONY: signoff signoff-tile signoff-top flat-timing own-checks scan-shift scan-shift-test
 
-# From a clean checkout: both levels to GDS, the sign-off command on each,
-# then the checks that the command does not make. It is not part of CI.
+# From a clean checkout: both levels to GDS with their ECOs, the sign-off
+# command on each, then the checks that the command does not make. Every
+# step runs whatever an earlier one gave, and the log ends with a line per
+# step. It is not part of CI.
+SIGNOFF_STEPS ?= signoff-tile signoff-top own-checks
+
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-final
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	@status=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) $$step; then result=pass; else result=FAIL; status=1; fi; \
+	  summary="$$summary$$step: $$result\n"; \
+	done; \
+	printf "\nsignoff steps\n$$summary"; \
+	exit $$status
+
+# Each run writes its figures to runs/signoff.csv, which is committed with
+# the README that quotes them.
+SIGNOFF_FLAGS ?= --record
 
 signoff-tile:
-	signoff run signoff/neuron_tile.toml --out $(SIGNOFF_OUT)/neuron_tile
+	signoff run signoff/neuron_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/neuron_tile
 
 signoff-top:
-	signoff run signoff/neuron_engine.toml --out $(SIGNOFF_OUT)/neuron_engine
+	signoff run signoff/neuron_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/neuron_engine
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -53,17 +65,38 @@ flat-timing:
 # Own checks on the final databases
 # ----------------------------------------------------------------------------
 
+OWN_CHECKS := vtmix-tile vtmix-top floorplan-tile floorplan-top scan-shift scan-shift-test \
+              flat-timing fourstate
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+
 own-checks:
-	status=0; \
-	$(ODBPY) flow/check_vt_mix.py --level tile $(TILE)/6_final.odb || status=1; \
-	$(ODBPY) flow/check_vt_mix.py --level top $(TOP)/6_final.odb || status=1; \
-	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/6_final.odb || status=1; \
-	$(ODBPY) flow/check_floorplan.py --level top $(TOP)/6_final.odb || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) scan-shift-test || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	python3 -m pytest -q -p no:cacheprovider tests/fourstate || status=1; \
+	@status=0; summary=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) own-$$check; then result=pass; else result=FAIL; status=1; fi; \
+	  summary="$$summary  $$check: $$result\n"; \
+	done; \
+	printf "\nown checks\n$$summary"; \
 	exit $$status
+
+own-vtmix-tile:
+	$(ODBPY) flow/check_vt_mix.py --level tile $(TILE)/6_final.odb
+
+own-vtmix-top:
+	$(ODBPY) flow/check_vt_mix.py --level top $(TOP)/6_final.odb
+
+own-floorplan-tile:
+	$(ODBPY) flow/check_floorplan.py --level tile $(TILE)/6_final.odb
+
+own-floorplan-top:
+	$(ODBPY) flow/check_floorplan.py --level top $(TOP)/6_final.odb
+
+own-scan-shift: scan-shift
+own-scan-shift-test: scan-shift-test
+own-flat-timing: flat-timing
+
+own-fourstate:
+	python3 -m pytest -q -p no:cacheprovider tests/fourstate
 
 # ----------------------------------------------------------------------------
 # Scan shift
