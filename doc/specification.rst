@@ -34,18 +34,20 @@ register block, the clock divider and the reset synchronisers. The tile,
 ``neuron_tile``, contains ``LANES`` update lanes and a copy of the four
 coefficient sets. It is hardened once and placed eight times.
 
-The levels are planned as in the following table. Cell counts and outlines are
-first estimates (section 11).
+The levels are planned as in the following table. The cell counts are the
+corrected plan of section 1.2, with the first estimates beside them, and the
+outlines are those of section 11.
 
-============  =================  ======  ====================  ===========  ===========  ==============  ========
-Level         Module             Copies  Planned cells         Outline      Utilization  Layers          IR drop
-============  =================  ======  ====================  ===========  ===========  ==============  ========
-Top           ``neuron_engine``  1       16,000 own,           402 x 252    52%          signals M1-M7,  2%
-                                         192,000 in all        um, 1.6:1                 supply to M9
-Tile          ``neuron_tile``    8       22,000                63 x 81 um,  58% target,  M1-M6, supply   1%
-                                                               1.3:1        56% at 63 x  on M6
-                                                                            81 um
-============  =================  ======  ====================  ===========  ===========  ==============  ========
+============  =================  ======  ======================  ===================  ===========  ==============  ========
+Level         Module             Copies  Planned cells           Die                  Utilization  Layers          IR drop
+============  =================  ======  ======================  ===================  ===========  ==============  ========
+Top           ``neuron_engine``  1       27,000 own (first       560.736 x            52.3%        signals M1-M7,  2%
+                                         estimate 16,000);       352.080 um                        supply to M9
+                                         459,000 in all
+                                         (192,000)
+Tile          ``neuron_tile``    8       54,000 (first           92.448 x             58.0%        M1-M6, supply   1%
+                                         estimate 22,000)        118.800 um                        on M6
+============  =================  ======  ======================  ===================  ===========  ==============  ========
 
 Utilization is the placed instance area (standard cells, SRAMs and tiles) over
 the core area, taken on the synthesized netlist in the way that
@@ -57,12 +59,18 @@ levels add, which is why the budget is shared out.
 --------------
 
 ``LANES`` is 2 or 3. It is chosen from the first synthesis of the tile so that
-the tile comes nearest to 22,000 cells. The first synthesis (run S1) gave
-54,287 cells for a two-lane tile, of which the exp/log unit takes about
-12,000 a lane, and 27,202 cells for the top's own logic. Three lanes would
-give about 80,000, so ``LANES`` is 2, and every figure in this document is for
-two lanes. Both levels exceed the plan's estimates (22,000 and 16,000), and
-the whole engine holds about 461,000 cells against the planned 192,000.
+the tile comes nearest to the first estimate of 22,000 cells. The first
+synthesis (run S1) gave 54,287 cells for a two-lane tile, of which the exp/log
+unit takes about 12,000 a lane, and 27,202 cells for the top's own logic.
+Three lanes would give about 80,000, so ``LANES`` is 2, and every figure in
+this document is for two lanes.
+
+The first estimates (22,000 a tile and 16,000 for the top, 192,000 in all)
+did not allow for the exp/log unit, which retires two digits a cycle and so
+builds the nine candidates of a two-digit step (digits -1, 0 and +1 in each
+position) side by side on the 39-bit residual. The corrected plan is about
+54,000 cells a tile and 27,000 in the top, about 459,000 in all, and the
+outlines of section 11 are sized from those counts.
 
 Three lanes need 24 records every 20 cycles. The top described here issues
 and collects one record a cycle and reports one neuron per spike word, so it
