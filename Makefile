@@ -247,3 +247,4 @@ include ci.mk
 include signoff.mk
 -include flow/vt.mk
 -include flow/handoff.mk
+include flow/docs.mk

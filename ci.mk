@@ -5,12 +5,12 @@
 CI_OUT := build/ci
 
 .PHONY: ci ci-python ci-tile-bench ci-explog ci-function-top ci-function-tile \
-        ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan
+        ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan ci-doc
 
 # The two function checks take longest, so they start first and the flow
 # runs beside them.
 ci: ci-function-top ci-function-tile ci-python ci-tile-bench ci-explog ci-flow \
-    ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan
+    ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan ci-doc
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -25,6 +25,10 @@ ci-tile-bench:
 
 ci-explog:
 	python3 tests/explog/run_explog_check.py --build $(CI_OUT)/explog
+
+# Pin table generator of the integration notes
+ci-doc:
+	python3 -m pytest -q -p no:cacheprovider tests/doc
 
 # Four-state run after reset at both levels, with its lost-reset cases
 ci-fourstate:

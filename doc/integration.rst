@@ -1,0 +1,385 @@
+..
+   ============================================================================
+   integration.rst : what the chip needs from the neuron update engine
+   ============================================================================
+
+===================================
+Neuron update engine: integration
+===================================
+
+``neuron_engine`` is a hard block of 560.736 x 352.080 um on the ASAP7 PDK,
+built for 800 MHz at SS (0.63 V, 100 C). It holds eight hardened
+``neuron_tile`` partitions, eight SRAM macros and about 35,000 standard cells
+of its own. This document gives what the chip needs to place, clock, reset,
+test, supply and time it. Ports and registers are defined in the interface
+document (*Neuron update engine: interface*) and the function in the
+specification (*Neuron update engine: specification*). Figures that come
+from a build name their run: P7 for the top and T5 for the tile, whose
+records are in the run table. The block is not signed off (section 10).
+
+
+1 Block
+=======
+
+1.1 Outline and layers
+----------------------
+
+The outline and the layers of the block are given in the following table.
+
+=======================  ==================================================
+Quantity                 Value
+=======================  ==================================================
+Die                      560.736 x 352.080 um
+Core                     556.416 x 347.760 um, 2.16 um inside the die
+Signal routing           M2 to M7 (M1 for cell pins and rails only)
+Clock routing            M4 to M7
+Supply grid              M1 and M2 rails, M5 to M7 straps, M8 and M9 straps
+Supply pins              M9 straps of VDD and VSS (section 6)
+Signal pins              M4 on the west and east edges, M5 on the south edge
+Obstructions             M1 to M9 over the block in its abstract
+=======================  ==================================================
+
+Nothing of the chip may be routed over the block below the Pad layer.
+
+1.2 Pins
+--------
+
+The pins below were generated from the abstract (``write_abstract_lef``) of
+run P7's final database. Every signal pin but ``clk`` is 0.024 um wide, the
+minimum of its layer, and 0.084 um deep at the die edge, on a track of its
+layer. ``clk`` is 0.048 um wide and 0.5 um deep. The north edge holds no
+pin. Row and spike ports enter at the ends of the spine, between the two tile
+rows, and the AXI ports, the reset and test ports and the clock lie on the
+south edge.
+
+.. include:: pins_neuron_engine.rst
+
+
+2 Clocks
+========
+
+2.1 Core clock
+--------------
+
+The block has one clock port, ``clk``, and makes the AXI clock from it. The
+clocks are given in the following table.
+
+=============  ======================================  ==========  ===========
+Clock          Source                                  func        shift
+=============  ======================================  ==========  ===========
+``clk``        port ``clk``                            1.25 ns     10 ns
+``axi_clk``    clock gate of ``u_clock_divider`` on    2.5 ns      runs on
+               ``clk``                                             ``clk``
+=============  ======================================  ==========  ===========
+
+Every mode is timed with 40 ps of setup and 10 ps of hold uncertainty and a
+derate of 5% early and late (10% on the SRAMs). The constraints take a
+``BUFx2_ASAP7_75t_R`` as the driver of ``clk``. The clock enters on M5 at
+x = 348.828 um of the south edge, under the channel between the second and
+third tile columns, and rises to the trunk in the spine. In run P7 the
+block's registers are clocked 646.0 ps after the pin at SS on average
+(515.1 to 794.0 ps), and the AXI registers 642.1 ps. The hand-off gives
+this arrival for each corner (section 9). The chip's registers
+that face the block must be clocked at about that arrival, since every port
+budget counts from it (section 5).
+
+2.2 AXI clock and ``axi_phase``
+-------------------------------
+
+``axi_clk`` is not a port. A divider register enables the clock gate in
+every second cycle, so ``axi_clk`` rises at ``clk`` edges 1 and 5 and falls
+at edge 2 (high for 625 ps). The chip's AXI master runs on ``clk`` and
+takes the phase from ``axi_phase``, the divider register's output, which is
+1 in the ``clk`` cycle that ends on a rising edge of ``axi_clk``. The master
+samples the block's AXI outputs and launches its own AXI inputs only at
+those edges (interface, section 1.3).
+
+The divider runs through a reset of either domain alone. While both reset
+ports are asserted it holds the gate open, so ``axi_clk`` runs at the rate
+of ``clk`` and ``axi_phase`` stays at 1. In the shift mode ``scan_en`` holds
+the gate open.
+
+
+3 Resets
+========
+
+``rst_n`` resets the core and ``axi_rst_n`` the register block. Both are
+active low and asserted asynchronously. Each passes a two-stage synchroniser
+and two plain registers in its own domain, so the domain enters reset on the
+second edge of its clock after the port falls and leaves it on the fourth
+(or fifth) edge after the port rises. The ports are bounded at 1.25 ns to
+the synchronisers and have no hold relation to the clocks. In
+``test_mode`` they bypass the synchronisers and act directly.
+
+At power-up the chip is expected to go through the steps of the following
+table.
+
+====  ===================================================================
+Step  Action
+====  ===================================================================
+1     ``clk`` runs, and ``scan_en`` and ``test_mode`` are 0
+2     ``rst_n`` and ``axi_rst_n`` are low for at least 12 ``clk`` cycles,
+      the shortest reset that the testbench applies
+3     ``rst_n`` and ``axi_rst_n`` are released, in either order
+4     the register block leaves reset, and the first AXI access is
+      accepted in the first ``axi_clk`` cycle after that
+5     the core leaves reset, clears both current memories (256 cycles) and
+      loads zero coefficient sets and the lane seeds into every tile.
+      ``row_ready`` rises and STATUS.CORE_RESET falls when the clear ends,
+      and ticks are taken from then on
+6     the host writes the staging sets and SEED and sends APPLY and
+      RESEED. The loads run before the next phase starts
+====  ===================================================================
+
+A reset of one domain alone leaves the other running (specification,
+section 10.4, and interface, section 8).
+
+
+4 Modes and test
+================
+
+4.1 Modes
+---------
+
+The block has the two modes of the following table. ``test_mode`` is held
+constant in each mode.
+
+=========  ===========  =============  ==========  ===============================
+Mode       ``scan_en``  ``test_mode``  ``clk``     Other ports
+=========  ===========  =============  ==========  ===============================
+func       0            0              1.25 ns     as in the interface
+shift      1            1              10 ns       every port budgeted at 2.5 ns
+=========  ===========  =============  ==========  ===============================
+
+In the shift mode ``scan_en`` is the test enable of every clock gate, and
+``test_mode`` bypasses the reset synchronisers. The registers of the
+synchronisers are plain flops and lie in no chain.
+
+4.2 Scan chains
+---------------
+
+The block has 16 chains. Chain i enters at ``scan_in[i]``, passes chain
+i mod 2 of tile i/2 (1,512 flops) and then 296 or 297 of the top's own scan
+flops, and leaves at ``scan_out[i]``. The kit's scan flop ``SDFHx1`` has
+only an inverting output, so a bit leaves a chain of odd length inverted.
+Where a chain passes from the core clock to the AXI clock branch, a ``DLLx1``
+lockup latch sits between the two. The chains of run P7 are given in the
+following table. Shift takes 1,809 ``clk`` cycles to fill every chain.
+
+=======  =======  ==========  =========  ======  ========  =======
+Chain    Tile     Tile chain  Top flops  Length  Inverts   Lockup
+=======  =======  ==========  =========  ======  ========  =======
+0        0        0           296        1,808   no        no
+1        0        1           296        1,808   no        no
+2        1        0           296        1,808   no        yes
+3        1        1           296        1,808   no        no
+4        2        0           296        1,808   no        no
+5        2        1           297        1,809   yes       no
+6        3        0           296        1,808   no        yes
+7        3        1           296        1,808   no        yes
+8        4        0           297        1,809   yes       no
+9        4        1           297        1,809   yes       no
+10       5        0           296        1,808   no        yes
+11       5        1           297        1,809   yes       no
+12       6        0           297        1,809   yes       no
+13       6        1           296        1,808   no        yes
+14       7        0           297        1,809   yes       no
+15       7        1           296        1,808   no        no
+=======  =======  ==========  =========  ======  ========  =======
+
+The chains are stitched by location after placement, so their order and the
+split between chains change with every build. The chain report of the build
+(``scan_chains.txt`` of each level) is the reference for pattern generation.
+
+
+5 Port budgets
+==============
+
+The budgets of the following table are the external part of the clock
+period, measured from the mean clock arrival at the block's port registers
+(section 2.1). The minimum external delay is 0 on every port. Every input is
+taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with
+5 fF.
+
+=================  =====  ============  ============  =============
+Ports              Mode   Clock         Input         Output
+=================  =====  ============  ============  =============
+``row_*``          func   ``clk``       500 ps        500 ps
+``step_tick``      func   ``clk``       500 ps
+``spike_*``        func   ``clk``       625 ps        625 ps
+``s_axi_*``        func   ``axi_clk``   1,100 ps      1,100 ps
+``axi_phase``      func   ``clk``                     625 ps
+``scan_*``         func   ``clk``       100 ps        100 ps
+every port         shift  ``clk``       2,500 ps      2,500 ps
+=================  =====  ============  ============  =============
+
+In the functional mode the scan ports carry nothing, yet a chain still joins
+them to flops across the die, so they keep their paths with all but 100 ps
+of the cycle inside the block. ``rst_n`` and ``axi_rst_n`` have no budget
+and are bounded as in section 3.
+
+Run P7 misses hold by up to 17.8 ps in the functional mode and 31.5 ps in
+the shift mode on paths from the row and AXI inputs (section 10). These
+misses are counted with the minimum external delay of 0.
+
+
+6 Supply and IR drop
+====================
+
+The supply pins are the vertical M9 straps of section 1.2, 26 of VDD and 26
+of VSS, 1.6 um wide, at a pitch of 21.6 um for each net with VSS 2.4 um west
+of VDD. Below them, horizontal M8 straps at the same pitch join the M7
+straps that cross the whole core at 10.8 um. The tiles' own M6 straps join
+the M7 straps, and the SRAMs are reached through M5 and M6 straps over them.
+
+The chip's grid must reach every M9 strap of both nets. The block's drop is
+analysed with each strap held at the supply, so its figures hold only when
+every strap is fed. The abstract obstructs M9 over the block, so the chip's
+grid reaches the straps from the Pad layer through V9, or continues them at
+their ends, 2.151 um inside the south and north edges.
+
+The static drop allowed per rail is 3% of the supply, of which the block
+takes the shares of the following table. The drop of the chip's own grid,
+from its bumps to the block's M9 straps, comes on top of them.
+
+=========  ==========  ===========================  ===========================
+Level      Share       VDD measured                 VSS measured
+=========  ==========  ===========================  ===========================
+top        2%          0.661% (4.63 mV), run P7     5.697% (39.9 mV), run P7
+tile       1%          0.147% (1.03 mV), run T5     0.135% (0.94 mV), run T5
+=========  ==========  ===========================  ===========================
+
+The drops are static, at TT (0.70 V) and the sign-off workload's power. The
+shares of the two levels add. The top's VSS drop is open (section 10).
+
+
+7 Power
+=======
+
+On the sign-off workload at TT the block draws 61.8 mW (run P7), split as in
+the following table. The run record *Runs T5 and P7: power by group* gives
+the cause of each part.
+
+=============================================  ==========
+Part                                           Power (mW)
+=============================================  ==========
+eight SRAMs, from their Liberty view           18.3
+eight SRAMs, allowance of 3 and 2 mW each      22.0
+eight tiles, 2.098 mW each (run T5)            16.8
+clock tree of the top                          2.6
+registers of the top                           1.3
+logic of the top                               0.8
+=============================================  ==========
+
+Leakage is 1.08 mW in the top, SRAMs included, and 0.16 mW in each tile.
+The SRAMs' share is an estimate (section 8), and the workload keeps the
+engine busy in only about 15% of its cycles.
+
+
+8 SRAMs
+=======
+
+The eight SRAMs are the kit's ``fakeram_256x128`` (six) and
+``fakeram_256x64`` (two). The kit gives them one Liberty view, at 0.70 V and
+25 C, which serves every corner. Their timing at SS and FF is therefore an
+estimate, made from that view with a 10% derate early and late, and every
+SS or FF figure on a path that starts or ends at an SRAM is an estimate as
+well. Their view charges 1.345 pJ at each clock edge whatever the chip
+enable, and the specification's allowance of 3 mW a ``fakeram_256x128`` and
+2 mW a ``fakeram_256x64`` is added to it, so the block's power and IR drop
+are estimates too. The block's GDS holds the SRAMs as empty cells, so the
+chip must merge the layouts of the real macros of the same size and pins
+(16.72 x 84 um and 16.72 x 42 um, signal pins on M4 of one edge, supply on
+M4).
+
+
+9 Views
+=======
+
+``make handoff`` writes the views of each level to a folder of its own
+(``build/handoff/neuron_engine`` and ``build/handoff/neuron_tile``), with a
+manifest that names each file, the database that it came from and the
+commit. The views are listed in the following table, with LEVEL for the
+level's name and CORNER for SS, TT or FF.
+
+==========================  ==================================================
+File                        Content
+==========================  ==================================================
+``LEVEL.gds``               layout, each tile as its own GDS, the SRAMs empty
+``LEVEL.lef``               abstract (pins, obstructions, outline)
+``LEVEL_CORNER.lib``        timing model of the func mode, each corner
+                            written in a session of its own from an SDC
+                            without a driving cell on ``clk``
+``LEVEL_CORNER.clocks``     mean arrival of each clock at the registers
+``LEVEL.v``                 netlist, scan stitched, without fill, decap and
+                            taps
+``LEVEL_CORNER.spef``       extracted wires
+``LEVEL.func.sdc``,         constraints of the two modes
+``LEVEL.shift.sdc``
+``LEVEL.vtmix.txt``         standard cells by threshold flavour
+``LEVEL_func_SS.slacks``,   port slacks of the level's own timing, against
+``LEVEL_func_FF.slacks``    which the views are checked
+``MANIFEST.json``           files, source database and commit
+==========================  ==================================================
+
+The shift mode has no timing model. The kit's clock gates carry a condition
+on their falling output arc that disables it under the shift mode's case
+analysis, so a shift view of the tile would have no path from ``scan_in``
+or to ``rec_out_data``. The shift mode
+is timed from the netlists and SPEF with its SDC. The kit has one
+extraction rule set, so the three SPEF files of a level hold the same
+parasitics. In run P7 the Vt mix is 7.7% SLVT and 80.9% RVT, and in run T5 25.2%
+SLVT and 72.6% RVT.
+
+The corners are those of the following table.
+
+=======  ======  ===========  ===========================================
+Corner   Supply  Temperature  Used for
+=======  ======  ===========  ===========================================
+SS       0.63 V  100 C        setup and hold
+TT       0.70 V  25 C         power, IR drop, setup and hold
+FF       0.77 V  0 C          setup and hold
+=======  ======  ===========  ===========================================
+
+A Liberty view leaves out the paths inside the block, and run P7's tile view
+read one path 19 ps better than a flat run (section 10). The chip's sign-off
+should therefore time the block flat, from the netlists and SPEF of both
+levels.
+
+
+10 Open items
+=============
+
+The items of the following table are open and stand in the project's list
+of open items under the key given. Each can change a figure above.
+
+========================  ========================================================
+Key                       Open item
+========================  ========================================================
+neuron_engine:slack       Setup misses by 10.6 ps at SS on one tile-to-spine path,
+                          and hold by up to 17.8 ps (func, FF) and 31.5 ps (shift,
+                          SS) on paths from the row and AXI ports. No ECO has been
+                          run on the top yet (run P7).
+neuron_engine:electrical  54 slew failures and one capacitance failure on long
+                          buffered nets (run P7).
+neuron_engine:clocks      Clock slew at TT of up to 66.7 ps against 60 ps on 18
+                          AXI staging registers (run P7).
+neuron_engine:ir          VSS drops 5.7% against the top's 2% at one spot in the
+                          spine west of the tiles (run P7).
+neuron_engine:gatesim     The gate simulation of the top stops on the lane's
+                          schedule assertion before the core reset has reached the
+                          lane.
+flat_timing               Timed flat, both levels miss setup by 29.8 ps at SS and
+                          hold by 15.5 ps at FF (run P7 on T5).
+spine_registers           14 of the 232 mid-spine registers lie outside the spine
+                          region (run P7).
+register_block_edge       The AXI register block does not lie along the south
+                          edge.
+tile_cells                Synthesis gives 54,425 cells a tile and 27,355 in the
+                          top, against the plan's 22,000 and 16,000.
+bench_seconds             The nine bench runs take 49 to 51 s against the 40 s
+                          that the sign-off advises.
+scan_top_tiles            The top's shift simulation runs a stand-in of each
+                          tile's two chains.
+mutant_survivors          Six of the tile's mutants survive (run T5).
+========================  ========================================================
