@@ -685,7 +685,7 @@ Top        556.416 x 347.760 um (1.600)  560.736 x 352.080 um          52.3%
 =========  ============================  ============================  ===========
 
 The tile's outline follows from its 5,851 um2 of cells at 58% and 1.3:1, with
-a margin of 2.16 um on each side. The top's follows from 87,860 um2 of tiles,
+a margin of 2.16 um on each side. The top's follows from 87,862 um2 of tiles,
 9,831 um2 of SRAMs and about 3,400 um2 of cells at 52% and 1.6:1. From west to
 east it holds a 146.62 um region of SRAMs and logic, the tile array of
 399.79 um with channels of 9.94 to 10.37 um, and a 10 um east strip. From
@@ -695,18 +695,20 @@ tile row and a 35.08 um margin.
 11.1 Tile
 ---------
 
-The tile is sized for 22,000 cells at 58% utilization and an aspect ratio of
-1.3:1, as derived in the following table.
+The tile's outline is derived from its synthesized netlist (run T5) in the
+following table. The first estimate, 22,000 cells of 0.13 um2 (2,860 um2),
+would have given 63 x 81 um.
 
-================================  ================================
+================================  ==========================================
 Quantity                          Value
-================================  ================================
-Cell area                         22,000 x 0.13 = 2,860 um2
-Core area at 58%                  4,931 um2
-Side lengths at 1.3:1             61.6 x 80.1 um
-Outline, rounded up               63 x 81 um (300 rows of 0.27 um)
-Utilization at that outline       56%
-================================  ================================
+================================  ==========================================
+Cells after synthesis             54,425 of 5,851 um2 (0.108 um2 a cell)
+Core area at 58%                  5,851 / 0.58 = 10,088 um2
+Core at 1.3:1 on the grid         88.128 x 114.480 um (424 rows, 1.299:1)
+Margin to the die                 2.16 um on each side
+Die                               92.448 x 118.800 um (10,983 um2)
+Cells after routing               56,456, 63.1% of the core (run T5)
+================================  ==========================================
 
 Records enter on the west edge near the spine and leave on the east edge.
 Each lane's pipeline runs from west to east, the two lanes lie side by side,
@@ -716,35 +718,44 @@ in M6 straps, which are its supply pins.
 11.2 Top
 --------
 
-The top is about 402 um wide and 252 um tall. From west to east it holds a
-110 um region of SRAMs and top logic, the four-by-two array of tiles with
-10 um channels, and a 10 um strip for collection and the spike queue. A 40 um
-spine runs east to west between the two rows of tiles. The width and height
-are derived in the following table.
+The top's outline is derived from the tile's die, the SRAMs and its own
+synthesized cells (run P7) in the following table. The first estimate
+(16,000 cells and a 63 x 81 um tile) would have given 402 x 252 um.
 
 ================================  ==========================================
 Quantity                          Value
 ================================  ==========================================
-Width                             110 + 4 x 63 + 3 x 10 + 10 = 402 um
-Height from 1.6:1                 402 / 1.6 = 251.25, rounded up to 252 um
-Tile rows and spine               2 x 81 + 40 = 202 um
-North and south margins           (252 - 202) / 2 = 25 um each
-Aspect ratio                      1.595:1
-Standard cells                    16,000 x 0.13 = 2,080 um2
+Width                             146.62 + 4 x 92.448 + 3 x 10 + 10
+                                  = 556.41 um (channels 9.94 to 10.37 um)
+Height                            2 x 118.80 + 40 + 2 x 35.08 = 347.76 um
+Core                              556.416 x 347.760 um (1.600:1)
+Die                               560.736 x 352.080 um (197,424 um2)
+Tiles                             8 x 10,983 = 87,862 um2
 SRAMs                             6 x 1,404.5 + 2 x 702.2 = 9,831 um2
-Tiles                             8 x 5,103 = 40,824 um2
-Utilization                       52,735 / 101,304 = 52.1%
+Standard cells after synthesis    27,355 of 3,433 um2
+Utilization                       101,126 / 193,499 = 52.3%
+Cells after routing               35,031, 53.0% of the core (run P7)
 ================================  ==========================================
 
-The channels between tiles are 10 um, inside the specification's limit of
-12 um. The south margin holds the register block and the ports of the south
-edge. The spine carries the dispatch and result buses with their mid-spine
+The width is set by the west region (section 11.3), the tile array and the
+east strip for collection and the spike queue, and the height by the two tile
+rows, the 40 um spine and two margins that bring the core to 1.6:1. The
+channels between tiles are about 10 um, inside the specification's limit of
+12 um. The spine carries the dispatch and result buses with their mid-spine
 registers, the parameter bus, the write-back bus and the clock trunk. At its
 busiest cross-section it carries 700 to 960 signals (eight dispatch buses of
 65 wires, the parameter bus, the write-back bus, and scan and reset nets),
 against 833 M4 and 625 M6 tracks (1,458 in all) in 40 um. North-row tiles are
 placed R0 and south-row tiles MX, so that both face the spine with the edge
 that carries their scan pins.
+
+The register block's ports lie on the south edge (x = 116 to 137 um), but
+the block itself is placed beside the parameter loader in the west region,
+next to the spine (its registers' mean position is 94, 167 um in run P7).
+Its 1,440 staging registers feed the loader's applied sets in the core
+clock's cycle, while its ports are timed in the divided AXI clock, so the
+distance to the south edge is covered on the slower side. A placement region
+for the block along the south edge made global placement diverge (run P4).
 
 11.3 West region and SRAMs
 --------------------------
@@ -754,10 +765,10 @@ The SRAM sizes come from their LEF views: ``fakeram_256x128`` is
 M4 pin on the macro's west edge. The state SRAMs sit south of the spine and
 the current SRAMs north of it, with their pins facing logic channels that
 open onto the dispatch at the west end of the spine. The row FIFO SRAMs stand
-at the west edge beside the row port. The register block lies along the south
-edge. The width of the region follows from the south half, where the four
-state SRAMs abreast take 66.9 um and the row FIFO column 16.7 um, which leaves
-26.4 um for the logic channels.
+at the west edge beside the row port. The width of the region, 146.62 um,
+follows from the south half, where the four state SRAMs abreast take 66.9 um
+and the row FIFO column 16.7 um, which leaves about 63 um for the logic
+channels, the register block and the parameter loader.
 
 SRAMs are placed R0 (pins facing west) or MY (pins facing east) only, so that
 their M4 pins stay in the preferred direction of M4. Each SRAM input keeps
