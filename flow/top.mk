@@ -126,23 +126,24 @@ top-route: top-cts
 	  env $(TOP_STAGE_ENV) ODB_IN=$(TOP)/5_2_grt.odb ODB_OUT=$(TOP)/5_3_route.odb \
 	  $(OPENROAD_ROUTE) flow/detail_route.tcl
 
-# Last violations of the routed top, by ECO: slew, capacitance, setup and
-# hold at SS, then hold at FF, each corner in a session of its own. Hold is
+# Last violations of the routed top, by ECO, each corner in a session of its
+# own: hold at FF first, then slew, capacitance, setup and hold at SS, since
+# the FF session cannot see what its buffers cost setup at SS. Hold is
 # repaired to 15 ps, above the 4 to 6 ps by which flat timing reads worse.
 TOP_ECO_HOLD_MARGIN := 15
 
 top-eco: top-route
-	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
-	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
-	  --outputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef -- \
-	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
-	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(STAMP) $(TOP)/5_4_eco_ff.stamp --log $(TOP)/logs/5_4_eco_ff.log \
-	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
+	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
+	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
+	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
 	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
-	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_4_eco_ss.odb ODB_OUT=$(TOP)/5_4_eco.odb \
-	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco.odb \
+	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 
 top-final: top-eco

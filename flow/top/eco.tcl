@@ -2,9 +2,9 @@
 # eco.tcl : repair of the routed neuron_engine, one corner a session
 # ============================================================================
 
-# SS repairs slew, capacitance, setup and SS hold; FF repairs hold alone.
-# Each round reroutes the nets it touched and extracts again, so the next
-# round and sign-off read the wires as they are.
+# FF repairs hold alone; SS then repairs slew, capacitance, setup and SS
+# hold, keeping every buffer. Each round reroutes the nets it touched and
+# extracts again, so the next round and sign-off read the wires as they are.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
