@@ -5,11 +5,18 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ODB_IN)
 
-# The SDC then leaves the clock port without a driving cell, since
-# write_timing_model would add that driver's delay to every arc.
+# write_timing_model adds a driving cell's delay to every arc that starts
+# at its port, and the top drives each pin with cells of its own. The SDC
+# leaves the clock port without one when ::timing_view is set, and the data
+# inputs' driving cells are dropped here while it is read (they made the
+# input arcs 6 to 60 ps off at SS and up to 20 ps at FF).
 set ::timing_view 1
 set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_sdc
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
+rename set_driving_cell {}
+rename set_driving_cell_sdc set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Routed wires where the tile has them, estimates otherwise
