@@ -408,23 +408,10 @@ module neuron_lane (
   // ==========================================================================
 
   // A record that arrives 21 to 31 cycles after the previous one of this lane
-  // would meet it on the multiplier or the accumulator. The check waits for
-  // the lane's first reset, since the slot registers hold power-up values
-  // until the synchronised reset reaches them.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
+  // would meet it on the multiplier or the accumulator.
   always_ff @(posedge clk) begin
     if (rst_n && record_start) begin
-      assert (`ifndef SYNTHESIS !reset_seen || `endif
-              !(valid_q[next_slot_q] || (valid_q[!next_slot_q] && age_q[!next_slot_q] != 6'd21)))
+      assert (!(valid_q[next_slot_q] || (valid_q[!next_slot_q] && age_q[!next_slot_q] != 6'd21)))
         else $error("neuron_lane: records closer than the schedule allows");
     end
   end
