@@ -830,7 +830,8 @@ params            staging, APPLY and RESEED around ticks and loads
 window            memory window accesses while idle and while not idle
 review_cases      the directed cases of the design review
 arithmetic        exp and log arguments over the whole range and next to
-                  rounding ties, on every lane
+                  rounding ties, on every lane, and w driven into saturation
+                  both ways in both slots of every lane
 ================  ==========================================================
 
 The bench prints the following figures. The first two are held to the

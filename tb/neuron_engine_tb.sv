@@ -229,6 +229,7 @@ module neuron_engine_tb;
   bit          measuring_allfire = 1'b0;
   longint      measure_tick_edge = 0;
   bit          measure_follow_on = 1'b0;
+  longint      follow_on_edge    = 0;
   int          latency_min       = 1 << 30;
   int          latency_max       = -1;
   int          latency_count     = 0;
@@ -243,6 +244,10 @@ module neuron_engine_tb;
   int          overhead_steps      = 0;
 
   longint      last_tick_edge = -1;
+
+  // Edge at which the last ticked phase would have been ticked from idle:
+  // the tick edge plus the start delay that the case gives for it
+  longint      phase_edge     = -1;
 
   // ==========================================================================
   // Row stream
@@ -430,11 +435,11 @@ module neuron_engine_tb;
       end
       measuring         = 1'b0;
       measuring_allfire = 1'b0;
-      // a pending tick starts the next phase on the round grid, with no gap
+      // a pending tick starts the next phase at the edge the case gave
       if (measure_follow_on) begin
         measuring         = 1'b1;
         measure_follow_on = 1'b0;
-        measure_tick_edge = measure_tick_edge + 64 * ROUND_CYCLES;
+        measure_tick_edge = follow_on_edge;
       end
       return;
     end
@@ -882,8 +887,10 @@ module neuron_engine_tb;
     bit     at_offset  = command[130];
     bit     at_ready   = command[131];
     bit     follow_on  = command[132];
+    bit     from_start = command[133];
     longint offset     = longint'(command[127:96]);
-    longint base_edge  = last_tick_edge;
+    longint delay      = longint'(command[95:64]);
+    longint base_edge  = from_start ? phase_edge : last_tick_edge;
     int     waited     = 0;
     if (at_offset) begin
       // tick to be sampled at edge base_edge + offset
@@ -906,15 +913,21 @@ module neuron_engine_tb;
     step_tick = 1'b1;
     next_cycle();
     step_tick = 1'b0;
-    if (follow_on) begin
-      if (!measuring) fail("follow-on tick without a measured phase running");
+    phase_edge = last_tick_edge + delay;
+
+    // A follow-on phase is measured from the end-of-step word of the phase
+    // before it, or at once if that word has already gone.
+    if (follow_on && measuring) begin
       measure_follow_on = 1'b1;
+      follow_on_edge    = phase_edge;
+    end else if (follow_on) begin
+      measure = 1'b1;
     end
     if (measure) begin
       if (spike_port_busy()) fail("measured tick with the spike port busy");
       measuring         = 1'b1;
       measuring_allfire = allfire;
-      measure_tick_edge = last_tick_edge;
+      measure_tick_edge = phase_edge;
       allfire_first_index = -1;
       allfire_last_index  = -1;
     end

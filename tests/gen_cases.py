@@ -67,6 +67,7 @@ T_ALLFIRE = 1 << 1
 T_OFFSET = 1 << 2
 T_AT_READY = 1 << 3
 T_FOLLOW_ON = 1 << 4
+T_FROM_START = 1 << 5
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -101,6 +102,19 @@ WIN_CURRENT = 1 << 12
 FIRST_READ = 3
 ROUND = 20
 LAST_ISSUE = FIRST_READ + ROUND * 63 + 15
+LAST_WRITE_BACK = LAST_ISSUE + 38
+
+
+# Start of the phase that a tick sampled at edge `tick` opens, both counted
+# from the edge at which the running phase was ticked from idle. It follows
+# on at the first round boundary after the last round while records are in
+# flight, and otherwise starts once the last write-back is done.
+def next_start(tick):
+    grid = max(tick, 64 * ROUND)
+    grid += -grid % ROUND
+    if grid < LAST_WRITE_BACK:
+        return grid
+    return max(tick, LAST_WRITE_BACK)
 
 
 def stage_address(set_index, word):
@@ -350,10 +364,18 @@ class Case:
             value |= s3_12(self.random.uniform(low, high)) << (16 * slot)
         return value
 
-    def tick(self, flags=0, offset=0, sync_rows=True, wait=True):
+    # A random current in every slot, sent as rows of 256 beats. A row adds at
+    # most 7.9 to a slot and takes about 520 cycles, against 7,000 for window
+    # writes of the same 256 words.
+    def stream_currents(self, low, high):
+        count = math.ceil(max(abs(low), abs(high)) / 7.9)
+        for _ in range(count):
+            self.row(0, [self.random_beat(low / count, high / count) for _ in range(256)])
+
+    def tick(self, flags=0, offset=0, sync_rows=True, wait=True, delay=0):
         if sync_rows:
             self.emit(OP_ROW_SYNC)
-        self.emit(OP_TICK, flags, offset, cycles=offset + 4)
+        self.emit(OP_TICK, flags, offset, delay, cycles=offset + 4)
         words = self.model.tick()
         self.expect(words)
         if wait:
@@ -427,19 +449,24 @@ def is_poisson(n):
     return (n // 64) % 4 == 1
 
 
-def mixed_records(rng, allfire=False):
+# With shared_high, each round of 16 records (one a lane) shares its w or
+# carried bits, so the window skips that word and a load takes a quarter
+# fewer cycles.
+def mixed_records(rng, allfire=False, shared_high=False):
     records = []
     for n in range(1024):
         set_index = record_set(n)
+        if n % 16 == 0 or not shared_high:
+            carried = rng.getrandbits(32)
+            w = rng.uniform(-2.0, 6.0)
         if is_poisson(n):
             interval = 0.5 if allfire else rng.uniform(0.2, 12.0)
-            records.append(poisson_record(s16_15(interval), set_index, rng.getrandbits(32)))
+            records.append(poisson_record(s16_15(interval), set_index, carried))
         else:
             words = REALISTIC_SETS[set_index]
             v_peak = signed32(words[2]) / 32768.0
             v_t = signed32(words[1]) / 32768.0
             v = v_peak - 1.0 if allfire else rng.uniform(-72.0, v_t + 1.0)
-            w = rng.uniform(-2.0, 6.0)
             value = neuron_record(s16_15(v), s16_15(w), set_index)
             records.append(value | rng.getrandbits(61) << 67 if rng.random() < 0.1 else value)
     return records
@@ -623,7 +650,7 @@ def arithmetic_records(rng, sets):
     return records
 
 
-def startup(case, sets=REALISTIC_SETS, seed=None, records=None, currents=None):
+def startup(case, sets=REALISTIC_SETS, seed=None, records=None, currents=None, streamed=None):
     case.reset(width=12)
     case.wait_idle()
     case.check_registers()
@@ -639,6 +666,10 @@ def startup(case, sets=REALISTIC_SETS, seed=None, records=None, currents=None):
         case.load_records(records)
     if currents is not None:
         case.load_currents(currents)
+    if streamed is not None:
+        case.stream_currents(*streamed)
+        case.emit(OP_ROW_SYNC)
+        case.wait_idle()
 
 
 def closing(case):
@@ -656,8 +687,7 @@ def closing(case):
 def workload():
     case = Case("workload", 1)
     rng = case.random
-    startup(case, seed=0x0123456789ABCDEF, records=mixed_records(rng, allfire=True),
-            currents=random_currents(rng, 0.0, 4.0))
+    startup(case, seed=0x0123456789ABCDEF, records=mixed_records(rng, allfire=True), streamed=(0.0, 4.0))
     case.emit(OP_MARK, 0, 0)
 
     words = case.tick(T_MEASURE | T_ALLFIRE, wait=False)
@@ -688,7 +718,7 @@ def workload():
 def resets():
     case = Case("resets", 2)
     rng = case.random
-    startup(case, seed=0x5555AAAA12345678, records=mixed_records(rng), currents=random_currents(rng, 0.0, 20.0))
+    startup(case, seed=0x5555AAAA12345678, records=mixed_records(rng, shared_high=True), streamed=(0.0, 20.0))
     case.tick()
 
     # core reset in mid-phase with a row streaming in and AXI traffic
@@ -699,7 +729,8 @@ def resets():
     case.expect(after_model.tick())
     after = [after_model.read_record(n) for n in range(1024)]
     case.row_raw(10 | 119 << 8, [case.random_beat(0.0, 3.0) for _ in range(120)], gaps=[0] + [2] * 120)
-    case.reset(core=True, axi=False, width=60, background=True, delay=500)
+    reset_delay = 500
+    case.reset(core=True, axi=False, width=60, background=True, delay=reset_delay)
     case.write(stage_address(1, 2), 0x1234_5678)
     for k in range(8):
         case.read(ID, ID_VALUE)
@@ -716,13 +747,18 @@ def resets():
     case.wait_port(axi=False, level=1)
     case.emit(OP_SPIKE_DROP)
 
-    # state SRAMs keep what was written back, in index order
-    new_base = case.add_data(after)
-    old_base = case.add_data(before)
+    # State SRAMs keep what was written back, in index order. The reset acts
+    # a few edges after it is driven, when no record from `reached` on has
+    # been read yet, so those keep their old value and are checked with the
+    # rest at the end of the run.
+    reached = 16 * ((reset_delay + 80 - FIRST_READ) // ROUND + 1)
+    assert reached <= 1024
+    new_base = case.add_data(after[:reached])
+    old_base = case.add_data(before[:reached])
     case.emit(OP_ROW_SYNC)
     case.wait_idle()
-    case.emit(OP_WIN_READ, OKAY << 4 | 1 << 7, 0, 1024, new_base, old_base, cycles=60 * 1024)
-    case.load_records(before)
+    case.emit(OP_WIN_READ, OKAY << 4 | 1 << 7, 0, reached, new_base, old_base, cycles=60 * reached)
+    case.load_records(before[:reached])
     case.check_currents()
     case.check_registers()
     case.check_sets()
@@ -816,8 +852,7 @@ def resets():
 def backpressure():
     case = Case("backpressure", 3)
     rng = case.random
-    startup(case, sets=ALLFIRE_SETS, records=mixed_records(rng, allfire=True),
-            currents=random_currents(rng, 0.0, 2.0))
+    startup(case, sets=ALLFIRE_SETS, records=mixed_records(rng, allfire=True, shared_high=True), streamed=(0.0, 2.0))
 
     # random spike_ready with low bursts, all-fire steps back to back
     case.emit(OP_READY_MODE, 0, 90, 120)
@@ -828,10 +863,11 @@ def backpressure():
         assert len(words) == 1025
         case.finish_step()
 
-    # spike_ready low for long enough to fill the queue, then high
+    # spike_ready low for long enough to fill the queue and hold issue for
+    # several rounds, then high
     case.emit(OP_READY_MODE, 0, 0, 0)
     case.tick(wait=False)
-    case.wait(900)
+    case.wait(300)
     case.emit(OP_READY_MODE, 0, 256, 0)
     case.finish_step()
 
@@ -856,19 +892,23 @@ def backpressure():
 def tick_offsets():
     case = Case("tick_offsets", 4)
     rng = case.random
-    startup(case, seed=0x00000000DEADBEEF, records=mixed_records(rng), currents=random_currents(rng, 0.0, 30.0))
+    startup(case, seed=0x00000000DEADBEEF, records=mixed_records(rng, shared_high=True), streamed=(0.0, 30.0))
 
-    # second tick at every offset from the last issue to past the last write-back
-    for offset in range(43):
-        case.tick(T_MEASURE, wait=False)
-        case.tick(T_OFFSET, offset=LAST_ISSUE + offset, sync_rows=False, wait=False)
-        case.finish_step()
+    # A tick at every offset from the last issue to past the last write-back.
+    # Each tick opens the next phase of one chain, and every phase is measured
+    # from the start that its offset gives.
+    case.tick(T_MEASURE, wait=False)
+    for offset in range(LAST_WRITE_BACK - LAST_ISSUE + 5):
+        tick = LAST_ISSUE + offset
+        case.tick(T_OFFSET | T_FROM_START | T_FOLLOW_ON, offset=tick, delay=next_start(tick) - tick,
+                  sync_rows=False, wait=False)
+    case.finish_step()
 
     # mid-phase: one tick pending, a third is an overrun
     case.tick(T_MEASURE, wait=False)
     case.wait(50)
     case.read(STATUS, STATUS_PHASE, 0x1F)
-    case.tick(T_OFFSET | T_FOLLOW_ON, offset=600, sync_rows=False, wait=False)
+    case.tick(T_OFFSET | T_FOLLOW_ON, offset=600, delay=next_start(600) - 600, sync_rows=False, wait=False)
     case.read(STATUS, STATUS_PHASE | STATUS_TICK_PENDING, 0x1F)
     case.emit(OP_TICK, T_OFFSET, 100, cycles=100)
     case.overrun()
@@ -900,7 +940,7 @@ def tick_offsets():
 def rows():
     case = Case("rows", 5)
     rng = case.random
-    startup(case, records=mixed_records(rng), currents=random_currents(rng, -10.0, 10.0))
+    startup(case, records=mixed_records(rng, shared_high=True), streamed=(-10.0, 10.0))
 
     # two rows to one word, and sums into saturation both ways
     half = s3_12(0.5) * 0x0001_0001_0001_0001
@@ -928,8 +968,9 @@ def rows():
     case.read(STATUS, STATUS_IDLE, STATUS_MASK)
     case.tick()
 
-    # three consecutive steps, rows across the FIFO wrap at 512 and 1024 beats
-    for step in range(3):
+    # two consecutive steps of more than 512 beats each, so that rows cross
+    # the FIFO's wrap in both
+    for step in range(2):
         total = 0
         while total < 560:
             total += case.random_row(-1.0, 3.0, length=rng.randint(30, 70))
@@ -966,13 +1007,13 @@ def params():
     case.apply()
     case.wait_idle()
     case.check_sets()
-    case.load_records(mixed_records(rng))
-    case.load_currents(random_currents(rng, 0.0, 25.0))
+    case.load_records(mixed_records(rng, shared_high=True))
+    case.stream_currents(0.0, 25.0)
     case.tick()
 
     # a set written across a tick: only the applied values count
     case.write(stage_address(0, 1), s16_15(-56.0))
-    case.load_currents(random_currents(rng, 10.0, 25.0))
+    case.stream_currents(10.0, 25.0)
     case.tick()
     case.write(stage_address(0, 5), s3_12(0.8) | s3_12(0.12) << 16)
     case.check_sets()
@@ -1027,7 +1068,7 @@ def params():
 def window():
     case = Case("window", 7)
     rng = case.random
-    startup(case, records=mixed_records(rng), currents=random_currents(rng, 0.0, 20.0))
+    startup(case, records=mixed_records(rng, shared_high=True), currents=random_currents(rng, 0.0, 20.0))
 
     # index wraps from 1023 to 0; current index bits 9:8 are ignored
     case.load_records([rng.getrandbits(67), rng.getrandbits(67) & ~(1 << 66)], first=1023)
@@ -1140,22 +1181,18 @@ def review_cases():
     case = Case("review_cases", 8)
     rng = case.random
 
-    # Poisson sources of one set and one interval on all lanes
-    poisson_sets = [REALISTIC_SETS[0]] * 4
-    records = [poisson_record(s16_15(1.0), 0) for _ in range(1024)]
-    startup(case, sets=poisson_sets, seed=0xFEDCBA9876543210, records=records)
+    # Poisson sources of one set and one interval on all lanes (records 0 to
+    # 15), checked with the rest of the records at the end of the run
+    records = mixed_records(rng, shared_high=True)
+    records[:16] = [poisson_record(s16_15(1.0), 0) for _ in range(16)]
+    startup(case, seed=0xFEDCBA9876543210, records=records)
     case.tick()
     intervals = [case.model.read_record(n) & 0xFFFFFFFF for n in range(16)]
     assert len(set(intervals)) == 16, "lane generators must differ"
     for _ in range(3):
         case.tick()
-    case.check_records()
 
     # rows of the step before the tick whose last beats arrive after it
-    case.write_sets(REALISTIC_SETS)
-    case.apply()
-    case.wait_idle()
-    case.load_records(mixed_records(rng))
     beats = [case.random_beat(2.0, 7.0) for _ in range(64)]
     header = 20 | 63 << 8
     case.row_raw(header, beats[:4], last=[0] * 5)
@@ -1268,6 +1305,28 @@ def arithmetic():
         assert draws[lane] > 150, f"lane {lane}: {draws[lane]} draws"
     print(f"arithmetic: per lane at least {min(map(len, exp_arguments))} exp arguments, "
           f"{min(top_octaves)} with k >= 13, {min(draws)} draws")
+
+    # The sum for w saturates both ways, in both slots of every lane. Set 3
+    # makes t_a = V exactly (E_L = 0, a_w = 1) and leaves V and the other
+    # terms of w alone, and records 960 to 1023 start next to a bound of w.
+    # The window is refused while a load is due, so the records go first.
+    records = []
+    for n in range(960, 1024):
+        v = s16_15(rng.uniform(2.5, 60.0))
+        if n < 992:
+            w = 0x7FFF0000 + rng.randrange(0x10000)
+        else:
+            v, w = -v, 0x80000000 + rng.randrange(0x10000)
+        records.append(neuron_record(v, w, 3))
+    case.load_records(records, first=960)
+    saturating = [0, s16_15(20000.0), 0x7FFFFFFF, 0, 0, s3_12(1.0), 0, s3_12(1.0), ARITHMETIC_MEAN[3]]
+    for word, value in enumerate(saturating):
+        case.write(stage_address(3, word), value)
+    case.apply()
+    case.tick()
+    for n in range(960, 1024):
+        w = case.model.read_record(n) >> 32 & 0xFFFFFFFF
+        assert w in (0x7FFFFFFF, 0x80000000), f"record {n} misses w saturation"
     closing(case)
     return case
 

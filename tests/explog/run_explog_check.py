@@ -17,6 +17,7 @@ from model import explog  # noqa: E402
 
 SOURCES = ["rtl/explog_constants_pkg.sv", "rtl/clock_gate.sv", "tests/models/icg_cell.sv",
            "rtl/explog_unit.sv", "tests/explog/explog_tb.sv"]
+UNIT = "rtl/explog_unit.sv"
 
 
 def expected(vector):
@@ -46,9 +47,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/explog-check")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--unit", default=UNIT, help="exp/log unit source to check in place of the RTL's own")
     args = parser.parse_args()
     build = (ROOT / args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
+    unit = (ROOT / args.unit).resolve()
+    if not unit.is_file():
+        sys.exit(f"exp/log check: no unit source {unit}")
+    sources = [str(unit) if name == UNIT else str(ROOT / name) for name in SOURCES]
 
     table = vectors()
     with multiprocessing.Pool(args.jobs) as pool:
@@ -58,7 +64,7 @@ def main():
     # Build and run
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "explog_tb", "--Mdir", str(build / "obj"), "-o", "explog_sim",
-               *[str(ROOT / name) for name in SOURCES]]
+               *sources]
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode:
         print(built.stdout[-2000:], built.stderr[-2000:])
@@ -85,7 +91,19 @@ def main():
     for index, value in wrong[:10]:
         mode, raw = table[index]
         print(f"{'log' if mode else 'exp'} {raw:08x}: unit {value}, model {wanted[index]:08x}")
-    print(f"exp/log check: {len(table)} operations, {len(wrong)} mismatches")
+
+    # Mismatches by domain: a lane draws log arguments 1 to 32768 only
+    domains = {"exp": 0, "log 1..32768": 0, "log other": 0}
+    for index, _ in wrong:
+        mode, raw = table[index]
+        if not mode:
+            domains["exp"] += 1
+        elif 1 <= raw <= 32768:
+            domains["log 1..32768"] += 1
+        else:
+            domains["log other"] += 1
+    print("exp/log check: mismatches by domain: " + ", ".join(f"{name} {count}" for name, count in domains.items()))
+    print(f"exp/log check: {args.unit}, {len(table)} operations, {len(wrong)} mismatches")
     sys.exit(1 if wrong else 0)
 
 
