@@ -76,4 +76,4 @@ ci-vtmix: ci-flow
 
 # CI stitches the tile only, so the top's chains are shifted by make signoff.
 ci-scan: ci-flow
-	python3 -m pytest -q -p no:cacheprovider tests/scan -k "tile or comparison"
+	python3 -m pytest -q -p no:cacheprovider tests/scan -k "tile or comparison or report or paths"

@@ -102,18 +102,25 @@ own-fourstate:
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# The top runs a stand-in of each tile's two chains, with the lengths of the
-# tile's report; the tile's own gates are shifted in the tile's run. The
-# pytest adds the broken-chain cases on the stitched placement.
+# The top runs with the tile's own gates in all eight tiles, in Verilator
+# because Icarus takes over half an hour on it. The pytest adds the broken
+# chains at both levels, the top's only where its final database exists.
 SCAN_DB_TILE ?= $(TILE)/6_final.odb
 SCAN_DB_TOP  ?= $(TOP)/6_final.odb
+SCAN_OUT     ?= build/scan-sim
+SCAN_TIMEOUT ?= 1800
 
 scan-shift:
 	python3 tests/scan/run_scan_shift.py --level tile --db $(SCAN_DB_TILE) \
-	  --report $(TILE_REPORT)/scan_chains.txt --build build/scan-sim/tile
+	  --report $(TILE_REPORT)/scan_chains.txt --threads $(THREADS) --timeout $(SCAN_TIMEOUT) \
+	  --build $(SCAN_OUT)/tile
 	python3 tests/scan/run_scan_shift.py --level top --db $(SCAN_DB_TOP) \
 	  --report $(TOP_REPORT)/scan_chains.txt --tile-report $(TILE_REPORT)/scan_chains.txt \
-	  --build build/scan-sim/top
+	  --tile-model netlist --tile-db $(SCAN_DB_TILE) --simulator verilator \
+	  --threads $(THREADS) --timeout $(SCAN_TIMEOUT) --build $(SCAN_OUT)/top
 
 scan-shift-test:
-	python3 -m pytest -q -p no:cacheprovider tests/scan
+	env SCAN_TOP_FINAL_DB=$(SCAN_DB_TOP) SCAN_TILE_FINAL_DB=$(SCAN_DB_TILE) \
+	  SCAN_TOP_REPORT=$(TOP_REPORT)/scan_chains.txt SCAN_TILE_REPORT=$(TILE_REPORT)/scan_chains.txt \
+	  SCAN_SCRATCH=$(SCAN_OUT)/pytest SCAN_THREADS=$(THREADS) \
+	  python3 -m pytest -q -p no:cacheprovider tests/scan

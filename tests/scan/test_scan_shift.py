@@ -1,11 +1,10 @@
 # ============================================================================
 # test_scan_shift.py : scan shift of the stitched netlists, broken chains
 # ============================================================================
-"""The top runs with a stand-in in each of the eight tiles unless
-SCAN_TOP_TILE_MODEL=netlist. The stand-in holds only the tile's two chains,
-with length and inversions from the tile chain report, because the top with
-the gate-level tile netlist in every tile takes longer than this check is
-allowed."""
+"""The top's good run here has a stand-in in each of the eight tiles unless
+SCAN_TOP_TILE_MODEL=netlist, because CI has no routed top. make scan-shift
+runs the top with the tile's own gates in all eight tiles, and the broken
+case below does the same on the final databases."""
 
 import os
 import pathlib
@@ -21,17 +20,20 @@ RUNNER = ROOT / "tests/scan/run_scan_shift.py"
 sys.path.insert(0, str(RUNNER.parent))
 
 import run_scan_shift  # noqa: E402
-SCRATCH = ROOT / "build/scan-sim"
 TIMEOUT = 3600
+THREADS = os.environ.get("SCAN_THREADS", "4")
 
 
 # Databases and reports come from the flow unless set in the environment
 # (SCAN_TILE_DB, SCAN_TILE_REPORT, SCAN_TOP_DB, SCAN_TOP_REPORT,
-# SCAN_TOP_TILE_DB). A path ending in .v is taken as a netlist written from
-# the database.
+# SCAN_TOP_TILE_DB, SCAN_TOP_FINAL_DB, SCAN_TILE_FINAL_DB, SCAN_SCRATCH). A
+# path ending in .v is taken as a netlist written from the database.
 def setting(name, default):
     path = pathlib.Path(os.environ.get(name, default))
     return path if path.is_absolute() else ROOT / path
+
+
+SCRATCH = setting("SCAN_SCRATCH", "build/scan-sim")
 
 
 def require(*paths):
@@ -64,7 +66,7 @@ def chain_lines(output):
 
 
 # ----------------------------------------------------------------------------
-# Broken copies of the tile netlist
+# Broken copies of a netlist
 # ----------------------------------------------------------------------------
 
 def chain_order(report):
@@ -102,18 +104,24 @@ def edit_si(source, target, changes):
     return target
 
 
-def tile_netlist(design):
+def netlist_of(design, build, module):
     if design.suffix == ".v":
         return design
-    build = SCRATCH / "tile-netlist"
     build.mkdir(parents=True, exist_ok=True)
-    netlist = build / "neuron_tile.v"
-    script = build / "write.tcl"
+    netlist = build / f"{module}.v"
+    script = build / f"{module}.write.tcl"
     script.write_text(f"read_db {design}\nwrite_verilog {netlist}\n")
-    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", str(script)],
-                            capture_output=True, text=True, timeout=600)
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)],
+                            capture_output=True, text=True, timeout=900)
     assert result.returncode == 0 and netlist.is_file(), result.stdout + result.stderr
     return netlist
+
+
+def middle_flops(report, chains):
+    """The flop halfway along each chain, at the same position in all."""
+    order = chain_order(report)
+    middle = min(sum(1 for chain, _ in order if chain == wanted) for wanted in chains) // 2
+    return [order[(chain, middle)] for chain in chains]
 
 
 @pytest.fixture(scope="module")
@@ -121,16 +129,14 @@ def tile_runs():
     design = setting("SCAN_TILE_DB", "build/neuron_tile/4_1_scan.odb")
     report = setting("SCAN_TILE_REPORT", "build/neuron_tile/reports/scan_chains.txt")
     require(design, report)
-    netlist = tile_netlist(design)
+    netlist = netlist_of(design, SCRATCH / "tile-netlist", "neuron_tile")
 
-    # Middle of both chains, same position, so that the lengths stay equal
-    order = chain_order(report)
-    middle = min(sum(1 for chain, _ in order if chain == 0), sum(1 for chain, _ in order if chain == 1)) // 2
-    first, second = order[(0, middle)], order[(1, middle)]
+    # Same position in both chains, so that the lengths stay equal
+    first, second = middle_flops(report, [0, 1])
     crossed = edit_si(netlist, SCRATCH / "tile-crossed/neuron_tile.v", {first: second, second: first})
     cut = edit_si(netlist, SCRATCH / "tile-cut/neuron_tile.v", {second: None})
 
-    common = ["--level", "tile", "--report", str(report)]
+    common = ["--level", "tile", "--report", str(report), "--threads", THREADS]
     processes = {
         "good": start(*common, *design_arguments("", design), "--build", str(SCRATCH / "tile")),
         "crossed": start(*common, "--netlist", str(crossed), "--build", str(SCRATCH / "tile-crossed")),
@@ -179,11 +185,12 @@ def test_top_chains_shift():
     tile_report = setting("SCAN_TILE_REPORT", "build/neuron_tile/reports/scan_chains.txt")
     model = os.environ.get("SCAN_TOP_TILE_MODEL", "chains")
     arguments = ["--level", "top", *design_arguments("", design), "--report", str(report),
-                 "--tile-report", str(tile_report), "--tile-model", model, "--build", str(SCRATCH / "top")]
+                 "--tile-report", str(tile_report), "--tile-model", model, "--threads", THREADS,
+                 "--build", str(SCRATCH / "top")]
     required = [design, report, tile_report]
     if model == "netlist":
         tile_design = setting("SCAN_TOP_TILE_DB", "build/neuron_tile/4_1_scan.odb")
-        arguments += design_arguments("tile-", tile_design)
+        arguments += [*design_arguments("tile-", tile_design), "--simulator", "verilator"]
         required.append(tile_design)
     require(*required)
 
@@ -192,6 +199,48 @@ def test_top_chains_shift():
     lines = chain_lines(output)
     assert code == 0
     assert sorted(lines) == list(range(16)) and all(state == "PASS" for state, _ in lines.values())
+
+
+# ----------------------------------------------------------------------------
+# Top level with the tile's own gates, broken
+# ----------------------------------------------------------------------------
+
+# One build carries three faults, so that the case costs a single Verilator
+# run: top chains 2 and 4 crossed halfway, top chain 6 open halfway, and
+# tile chain 1 open halfway in the tile netlist that all eight tiles share.
+def test_top_netlist_broken_chains_fail():
+    design = setting("SCAN_TOP_FINAL_DB", "build/neuron_engine/6_final.odb")
+    tile_design = setting("SCAN_TILE_FINAL_DB", "build/neuron_tile/6_final.odb")
+    report = setting("SCAN_TOP_REPORT", "build/neuron_engine/reports/scan_chains.txt")
+    tile_report = setting("SCAN_TILE_REPORT", "build/neuron_tile/reports/scan_chains.txt")
+    if not design.is_file():
+        pytest.skip(f"no routed top {design}, so the top's broken chains cannot be shifted with the tile's gates "
+                    "(CI does not route the top)")
+    require(tile_design, report, tile_report)
+
+    build = SCRATCH / "top-broken"
+    top = netlist_of(design, build / "written", "neuron_engine")
+    tile = netlist_of(tile_design, build / "written", "neuron_tile")
+    crossed_a, crossed_b, opened = middle_flops(report, [2, 4, 6])
+    (tile_opened,) = middle_flops(tile_report, [1])
+    top = edit_si(top, build / "edited/neuron_engine.v", {crossed_a: crossed_b, crossed_b: crossed_a, opened: None})
+    tile = edit_si(tile, build / "edited/neuron_tile.v", {tile_opened: None})
+
+    code, output = finish(start("--level", "top", "--netlist", str(top), "--report", str(report),
+                                "--tile-report", str(tile_report), "--tile-model", "netlist",
+                                "--tile-netlist", str(tile), "--simulator", "verilator", "--threads", THREADS,
+                                "--build", str(build / "run")))
+    print(output)
+    lines = chain_lines(output)
+    assert code == 1
+    assert sorted(lines) == list(range(16))
+    assert sorted(chain for chain, (state, _) in lines.items() if state == "PASS") == [0, 8, 10, 12, 14]
+    assert "output is scan_in[4] after" in lines[2][1] and "output is scan_in[2] after" in lines[4][1]
+    assert "no input stream found" in lines[6][1]
+    assert all("no input stream found" in lines[chain][1] for chain in range(1, 16, 2))
+    paths = re.findall(r"^path (top|tile)\s+(\d+)\s+(PASS|FAIL)", output, re.MULTILINE)
+    assert sorted((level, int(chain)) for level, chain, state in paths if state == "FAIL") == [
+        ("tile", 1), ("top", 2), ("top", 4), ("top", 6)]
 
 
 # ----------------------------------------------------------------------------
@@ -225,3 +274,104 @@ def test_comparison(paths, verdicts, traced):
     for (passed, line), verdict, trace in zip(results, verdicts, traced):
         assert passed == (verdict == "PASS"), line
         assert trace is None or trace in line, line
+
+
+# ----------------------------------------------------------------------------
+# Report and path reading alone
+# ----------------------------------------------------------------------------
+
+CELLS = """module SDFHx1_ASAP7_75t_R(CLK, D, QN, SE, SI);
+  input CLK;
+  input D;
+  output QN;
+  input SE;
+  input SI;
+endmodule
+
+module BUFx2_ASAP7_75t_R(A, Y);
+  input A;
+  output Y;
+endmodule
+
+module DLLx1_ASAP7_75t_R(CLK, D, Q);
+  input CLK;
+  input D;
+  output Q;
+endmodule
+"""
+
+NETLIST = """module neuron_tile (clk,
+    scan_in,
+    scan_out);
+ input clk;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire q0;
+ wire q1;
+ wire q2;
+ wire q3;
+ wire b1;
+ wire l2;
+
+ SDFHx1_ASAP7_75t_R \\f0[0]  (.CLK(clk), .QN(q0), .SI(scan_in[0]));
+ SDFHx1_ASAP7_75t_R f1 (.CLK(clk), .QN(q1), .SI(q0));
+ BUFx2_ASAP7_75t_R hold1 (.A(q1), .Y(b1));
+ SDFHx1_ASAP7_75t_R f2 (.CLK(clk), .QN(q2), .SI(scan_in[1]));
+ DLLx1_ASAP7_75t_R scan_lockup_1_1 (.CLK(clk), .D(q2), .Q(l2));
+ SDFHx1_ASAP7_75t_R f3 (.CLK(clk), .QN(q3), .SI(l2));
+ DECAPx1_ASAP7_75t_R FILLER_0_1 ();
+ assign scan_out[0] = b1;
+ assign scan_out[1] = q3;
+endmodule
+"""
+
+REPORT = """# chain report
+chain  head                      flops inversions lockups  domains
+    0  scan_in[0]                    2          2       0  clk:2
+    1  scan_in[1]                    2          2       1  clk:1 axi:1
+total flops 4, lockups 1, dangling cells removed 0
+
+order
+    0     0  f0[0]  clk
+    0     1  f1  clk
+    1     0  f2  clk
+    1     1  lockup on clk
+    1     1  f3  axi
+"""
+
+
+def paths_of(tmp_path, netlist, report):
+    (tmp_path / "cells.v").write_text(CELLS)
+    (tmp_path / "netlist.v").write_text(netlist)
+    (tmp_path / "report.txt").write_text(report)
+    chains = run_scan_shift.read_report(tmp_path / "report.txt", 2)
+    copy = run_scan_shift.simulation_copy(tmp_path / "netlist.v", tmp_path)
+    assert "FILLER" not in copy.read_text()
+    return run_scan_shift.check_paths(copy, tmp_path / "cells.v", chains, "tile")
+
+
+def test_paths_match_report(tmp_path):
+    results = paths_of(tmp_path, NETLIST, REPORT)
+    assert all(passed for passed, _ in results), results
+    assert "lockups 1  buffers 0" in results[1][1] and "buffers 1" in results[0][1]
+
+
+def test_paths_crossed_and_open_fail(tmp_path):
+    crossed = NETLIST.replace(".SI(q0)", ".SI(TEMP)").replace(".SI(l2)", ".SI(q0)").replace(".SI(TEMP)", ".SI(l2)")
+    assert [passed for passed, _ in paths_of(tmp_path, crossed, REPORT)] == [False, False]
+    results = paths_of(tmp_path, NETLIST.replace(".SI(l2)", ".SI()"), REPORT)
+    assert [passed for passed, _ in results] == [True, False]
+    assert "f3 (SDFHx1_ASAP7_75t_R) has no SI net" in results[1][1]
+
+
+@pytest.mark.parametrize("change, message", [
+    (("lockups 1, dangling", "lockups 2, dangling"), "total line"),
+    (("    1     1  f3  axi\n", ""), "order of chain 1"),
+    (("\norder\n", "\nsome note\norder\n"), "unparsed line 'some note'"),
+    (("    0     1  f1  clk\n", "    0     1  f1  clk  late\n"), "unparsed line"),
+])
+def test_report_damage_fails(tmp_path, change, message):
+    (tmp_path / "report.txt").write_text(REPORT.replace(*change))
+    with pytest.raises(run_scan_shift.Failure, match=message):
+        run_scan_shift.read_report(tmp_path / "report.txt", 2)
