@@ -358,3 +358,59 @@ The project's own checks on the final database passed: Vt mix 25.2% SLVT and
 allowed 56 to 68%, pin sides, signal and supply layers, all 3,024 scan flops
 on a chain, and the scan shift of both chains (``make scan-shift``,
 1,640 cycles, 118 s).
+
+7 Run T6: port drivers and hold margin
+======================================
+
+Run T6 repeats the tile's ECO stage on T5's routed database (commit
+``5152e5f``, views of ``22df507``) with two changes that the top's closure
+asked for. The first is a ``BUFx6f`` beside every output pin. The tile's
+scan flops have only QN, so 65 outputs were driven by the INVx1 or INVx2
+that restores the polarity, wherever it sat, and at the top ``u_tile1``'s
+``rec_out_valid`` so drove 12.4 fF of wire at a slew of 145 ps. The second
+is a hold target of 15 ps instead of 10 ps, since flat timing reads hold
+inside a tile 4 to 6 ps worse than the tile alone. Setup repair in the stage
+now keeps port buffers. The stage's log reads::
+
+    port buffers added: 22
+    output port buffers added: 67
+    [INFO RSZ-0038] Inserted 16 buffers in 8 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 458 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 485 hold buffers.
+    nets rerouted: 537
+    drc violations after the ECO: 0
+
+The detailed router took 47 minutes, from 2,095 violations in its first pass
+to none. The views are written again from the result, each corner in a
+session of its own, now without a driving cell on any input (section 4 of
+the top's record) and with the registers' mean insertion delay beside each
+view (288.8 ps at SS, 207.6 ps at TT, 160.2 ps at FF).
+
+``signoff run signoff/neuron_tile.toml --record`` on T6 ended::
+
+    SIGNOFF PASS neuron_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+The following table compares the two runs (slack in ps, both modes alike in
+hold).
+
+================================  ==========  ==========
+Quantity                          T5          T6
+================================  ==========  ==========
+Setup, func, SS                   +14.8       +12.5
+Hold, SS                          +23.0       +33.8
+Hold, TT                          +12.4       +20.4
+Hold, FF                          +7.0        +10.8
+Cells after routing               56,456      56,957
+Utilization of the core           63.1%       64.0%
+Power on the top's workload       2.10 mW     2.20 mW
+Mutants caught                    26/30,      26/30,
+                                  18/20       19/20
+================================  ==========  ==========
+
+FF hold reads 10.8 ps in sign-off's session with FF alone, against 13.3 ps
+in the stage's session with both corners, which is the difference of the FF
+Liberty's extra XOR arcs noted under run T4. It keeps 4.8 ps above the flat
+gap of 6 ps. The extra control mutant caught comes from the bench's new
+w-saturation case (``runs/mutants.rst``).
