@@ -91,7 +91,29 @@ global_route -end_incremental
 # Route and extract
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch (run P8). That net loses its wires too, and the
+# route starts again.
+set route_log $::env(REPORT_DIR)/${stage}_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    error $message
+  }
+  set pin [get_pins $pin_name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  puts "detailed route stopped at $pin_name, net [$net getName] routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 write_db $::env(ODB_OUT)
 
 set violations 0
