@@ -143,6 +143,7 @@ top-eco: top-route
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
 	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco.odb \
+	  DRC_IN=$(TOP_REPORT)/5_4_eco_ff_drc.rpt \
 	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 

@@ -91,6 +91,35 @@ global_route -end_incremental
 # Route and extract
 # ----------------------------------------------------------------------------
 
+# Nets named in a router's violation report lose their wires
+proc clear_violations {report} {
+  set block [ord::get_db_block]
+  set cleared 0
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# The FF session of P8 ended with 123 violations, 87 of them M2 shorts
+# between new hold-buffer nets and old wires that the router kept. Both
+# sides of every violation left by the session before are routed again.
+if {[info exists ::env(DRC_IN)]} {
+  puts "nets cleared from the previous session's violations: [clear_violations $::env(DRC_IN)]"
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch (run P8). That net loses its wires too, and the
 # route starts again.
@@ -113,6 +142,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+
+# Violations left at the end are cleared the same way and routed once more
+if {[clear_violations $::env(REPORT_DIR)/${stage}_drc.rpt] > 0} {
+  detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1
 }
 write_db $::env(ODB_OUT)
 
