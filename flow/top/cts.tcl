@@ -167,15 +167,15 @@ proc tree_taps {} {
   return $taps
 }
 
-# The tap whose arrival, plus 25 ps for the driver and 1 ps for every um
-# of wire, lands nearest below the target, else the earliest
+# The tap whose arrival, plus 50 ps for the two buffers and 1 ps for every
+# um of wire, lands nearest below the target, else the earliest
 proc best_tap {taps pin target unit} {
   lassign [pin_centre $pin] px py
   set best ""
   set best_arrival 1e18
   foreach tap $taps {
     lassign $tap net tx ty arrival
-    set expected [expr {$arrival + 25.0 + (abs($tx - $px) + abs($ty - $py)) / double($unit)}]
+    set expected [expr {$arrival + 50.0 + (abs($tx - $px) + abs($ty - $py)) / double($unit)}]
     if {($best eq "") || ($expected <= $target && ($best_arrival > $target || $expected > $best_arrival)) ||
         ($expected > $target && $best_arrival > $target && $expected < $best_arrival)} {
       set best $tap
@@ -185,18 +185,34 @@ proc best_tap {taps pin target unit} {
   return [list $best $best_arrival]
 }
 
+# The driver sits halfway between the tap and the pin, and a second buffer
+# beside the pin. In run P8 the driver stood at the tap, and
+# u_current1's clock pin hung on 36.7 fF of wire with a slew of 196 ps and
+# 86 ps of wire delay at FF. That wire's delay hardly falls from SS to FF
+# while the tree's does, so the SRAM was clocked 120 ps before the registers
+# at SS and 105 ps after them at FF, and hold repair at FF then put up to 18
+# buffers in front of its inputs, which cost 154 ps of setup at SS.
 proc hook {pin tap expected target} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   set name [[$pin getInst] getName]
   lassign $tap net tx ty
+  lassign [pin_centre $pin] px py
   set label [regsub -all {\W+} $name _]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_driver_$label]
-  $driver setLocation $tx $ty
+  set driver [odb::dbInst_create $block $master clock_driver_$label]
+  $driver setLocation [expr {($tx + $px) / 2}] [expr {($ty + $py) / 2}]
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $net
-  set macro_net [odb::dbNet_create $block clock_$label]
+  set middle [odb::dbNet_create $block clock_$label]
+  $middle setSigType CLOCK
+  [$driver findITerm Y] connect $middle
+  set buffer [odb::dbInst_create $block $master clock_pin_$label]
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $middle
+  set macro_net [odb::dbNet_create $block clock_pin_$label]
   $macro_net setSigType CLOCK
-  [$driver findITerm Y] connect $macro_net
+  [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
   puts [format "%-40s from %-36s expected %6.1f ps, target %6.1f ps" $name [$net getName] $expected $target]
 }
