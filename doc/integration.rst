@@ -309,7 +309,7 @@ File                        Content
 ``LEVEL.lef``               abstract (pins, obstructions, outline)
 ``LEVEL_CORNER.lib``        timing model of the func mode, each corner
                             written in a session of its own from an SDC
-                            without a driving cell on ``clk``
+                            without driving cells or port delays
 ``LEVEL_CORNER.clocks``     mean arrival of each clock at the registers
 ``LEVEL.v``                 netlist, scan stitched, without fill, decap and
                             taps
@@ -317,8 +317,10 @@ File                        Content
 ``LEVEL.func.sdc``,         constraints of the two modes
 ``LEVEL.shift.sdc``
 ``LEVEL.vtmix.txt``         standard cells by threshold flavour
-``LEVEL_func_SS.slacks``,   port slacks of the level's own timing, against
-``LEVEL_func_FF.slacks``    which the views are checked
+``LEVEL_func_CORNER.``      port slacks of the level's own timing as
+``slacks``                  signed off (SS and FF)
+``LEVEL_func_CORNER.``      the same without derates, against which the
+``nominal.slacks``          views are checked
 ``MANIFEST.json``           files, source database and commit
 ==========================  ==================================================
 

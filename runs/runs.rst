@@ -35,6 +35,13 @@ T5     1413682    tile    GDS, ECO            +14.8 ps   0             +7.0 ps  
        ed92c62
 P6     ed92c62    top     global route        -339.5 ps  -65,119 ps    -         -         -      stopped at global route  ``top-route.rst``
 P7     e1b82da    top     GDS                 -10.6 ps   -10.6 ps      -17.8 ps  0         0      35,031 cells, 53.0%      ``top-route.rst``
+T6     5152e5f    tile    GDS, ECO            +12.5 ps   0             +10.8 ps  0         0      56,957 cells, 64.0%      ``tile-route.rst``
+       22df507
+P8e    5152e5f    top     global route        -44.0 ps   -1,717 ps     -         0         -      on T5's views, stopped   ``closure.rst``
+P8     22df507    top     detailed route,     met        0             -20.5 ps  0         0      35,353 cells, 53.0%      ``closure.rst``
+                          ECO stopped
+P9     ea48965    top     global route,       -21.6 ps   -253.6 ps     -         0         -      not finished             ``closure.rst``
+                          routing
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

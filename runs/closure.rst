@@ -1,0 +1,254 @@
+..
+   ============================================================================
+   closure.rst : runs T6 and P8, both levels closed class by class
+   ============================================================================
+
+Closure of both levels (runs T6 and P8)
+=======================================
+
+Run P7 (commit e1b82da stages) and run T5 (d5fe76c) were the starting point.
+Each class below was diagnosed on P7's routed database and sign-off reports,
+and every fix went into one rebuild: T6 (the tile's ECO stage onward) and P8
+(the top from its power grid onward).
+
+1 IR drop, top
+--------------
+
+Sign-off's ``ir`` check on P7 read::
+
+    ir/VSS  5.7% static drop (at most 2.0%), 39.9 mV at (288.8, 155.5) um
+    ir/VDD  pass
+
+Binning each net's node voltages (``ir/VSS.voltage.csv``, 20 um bins) showed
+two bands of VSS drop along the spine, at y = 140 to 160 um and 180 to
+200 um, from x = 140 to 440 um, while VDD stayed under 5 mV everywhere. The
+worst nodes all lay on one rail, y = 155.52 um, the bottom edge of the
+spine's first row.
+
+The straps of each net around (288.8, 155.5) um, read from the final
+database, gave the cause. The tile macro grid had a halo of 1.08 um, so the
+core grid's M5 straps in the spine began 1.08 um above the tiles' top edge.
+pdngen then trimmed each strap to its last via: VSS M5 straps ran from
+155.916 to 194.963 um and VDD's from 155.767 to 195.233 um. The spine's first
+and last rails (155.52 and 195.48 um) are both VSS, since the spine holds an
+even number of rows, so these two rails had no via to any strap and drew
+their current along M1 and M2 from the spine's ends. VDD's outer rails lie
+0.27 um inside and were caught.
+
+Fix: the tile grid's halo is 0.54 um above and below the tiles
+(flow/top/pdn.tcl). The VSS straps then run from 155.497 to 195.503 um and
+the net gets 8 more M2-M5 via stacks in the same window.
+
+2 Setup and the gap between the view and flat timing
+----------------------------------------------------
+
+The top's one setup miss in P7 ran from ``u_tile1/rec_out_valid`` to
+``u_result_spine.data_out[62]``, -10.6 ps through the tile's view and
+-29.8 ps in flat timing. The two reports agree to 0.3 ps up to the tile's
+output pin (835.6 and 835.9 ps). The 19 ps appear at the top's first buffer,
+``place9203`` (BUFx3), which took 60.4 ps flat against 41.2 ps through the
+view. The tile's output was driven by the INVx1 that restores the polarity
+of its QN-only scan flop, at 12.4 fF of top wire, with a slew of 145 ps. A
+table view gives a lumped slew at the pin, while flat timing sees the weak
+driver through the whole RC net, so the receiver's delay differs. 24 of the
+tile's outputs were driven by INVx1 and 41 by INVx2.
+
+The same path also started 150 ps late. The tile's registers were clocked at
+666 ps against 517 ps for the capturing spine register, for two reasons:
+
+- The top's tree aimed the tile pins at the mean of the view's min and max
+  clock tree arcs (266.6 ps at SS), which span the tile's clock gates too.
+  The tile's registers sit at 288.8 ps on average (263 to 310 ps).
+- The last clock pad in front of each tile was a BUFx4 driving the tile's
+  12.7 fF clock pin at a slew of 57 to 62 ps, while the view was written
+  with a sharp edge. The tile's first buffer then took 59 ps instead of
+  about 37 ps.
+
+Fixes: the tile's ECO puts a BUFx6f beside every output pin, and setup
+repair in that stage keeps port buffers (flow/tile/eco.tcl). The views stage
+writes the registers' mean insertion per corner (neuron_tile_SS_insertion.txt),
+which the top's tree now aims at, and the pads at macro clock pins are
+BUFx12 (flow/top/cts.tcl).
+
+3 Hold and the clock spread
+---------------------------
+
+The core registers' clock arrivals at SS on P7's routed database spread from
+548 to 758 ps, with most between 575 and 675 ps. The late ones sit in the
+channels between the SRAMs of the west region: the row FIFO's pointers and
+the row accumulator's beat register at 717 to 721 ps beside the current
+SRAMs, and the state memory's bank register at 758 ps between the state
+SRAMs. The early ones are the command bridge's window data (576 ps) and one
+result-spine register (548 ps). The row port's registers are among the late
+ones, which is why the row ports' input paths missed hold. The 1,328 hold
+endpoints that the FF session repairs start at -70 ps on scan hops
+(``u_row_accumulator.beat[35]/SI``) between registers of different leaves.
+
+The tree was not rebuilt around the SRAMs in this pass. Hold is repaired by
+the top's new ECO stage (flow/top/eco.tcl): FF first, in both modes, to
+15 ps, then SS, where setup repair sees the hold buffers. The margin of
+15 ps covers the 4 to 6 ps by which flat timing reads hold worse.
+
+4 Slew and capacitance
+----------------------
+
+P7 left 54 slew failures at SS (worst 469 ps against 320 ps at
+``place9249/A``) and one capacitance failure (94.4 fF against 92.16 fF at
+``place8698/Y``), all on long buffered nets. The global-route stage had
+repaired them on the router's estimate with a margin of 10%, and detailed
+routing then lengthened the nets over the tiles on M7. The global-route
+stage now repairs with a margin of 20%, and the ECO repairs again on the
+extracted wires with the same margin.
+
+5 Clock slew
+------------
+
+The 18 failing pins (66.7 ps at TT against 60 ps) all belonged to
+``u_axi_regs.g_staging[14]``'s slot gate. The gate's 32 registers are spread
+over 100 um of the west region, because each bit sits beside the parameter
+loader word that it feeds, and the tree builder served them with four leaves
+up to 45 um across, each with a dummy load. Leaves are now held to 30 um
+across (``-sink_clustering_max_diameter 30``).
+
+6 Gate simulation
+-----------------
+
+Every gate-level run of P7 stopped on neuron_lane.sv's schedule assertion,
+which is live before the synchronised reset reaches the lane. A hold-off
+that waits for the lane's first reset was written in four forms, each
+synthesized and compared with the frozen tile netlist (54,425 cells):
+
+=========================================  ==============  =================
+Form                                       Design check    Netlist
+=========================================  ==============  =================
+Flag in its own block, whole check under   not run         changed (54,732)
+``ifndef SYNTHESIS``
+Flag and the assertion's term under        fails           byte-identical
+``ifndef SYNTHESIS`` only
+Flag written by an assertion's action      passes          changed (50,945)
+Flag kept in a function called from        passes          changed (53,911)
+assertions
+=========================================  ==============  =================
+
+Sign-off's design check bars an ``ifdef`` on a tool outside assertions
+(``rtl/tool_switches``), and every form that synthesis can see changed ABC's
+mapping of the whole tile with no logic changed, which means rebuilding both
+levels. The second form was committed (``2d457ea``) and taken out again
+(``c29f618``) once T6's sign-off failed its design check on it. The lane is
+at the frozen RTL, the top's gate simulation stays in ``signoff/pending``,
+and the function form waits for the next full rebuild.
+
+7 Floorplan
+-----------
+
+After detailed placement 13 dispatch-spine registers lay up to 2.7 um west
+of the spine region's west end (x = 146.1 to 148.6 um against 148.784 um)
+and one result-spine register at its east end; at global placement all 232
+were inside. Legalization had pushed them out at the region's ends. The
+group is now placed in a guide 5.4 um inside each end of the region, and the
+region itself stays as planned for the check (flow/top/macros.py).
+
+8 Scan shift, mutants and the tile's margin
+-------------------------------------------
+
+The top's shift simulation now runs all sixteen chains with the tile's own
+gate netlist in all eight tiles, in Verilator, and traces every chain in the
+netlist against the stitch report (``runs/scan-shift.rst``). The bench kills
+the ``age_q == 11`` mutant with a new w-saturation case, and the six
+surviving exp/log mutants pass the exhaustive exp/log check, so they are
+equivalent on the unit's input domain (``runs/mutants.rst``). The tile's
+ECO now repairs hold to 15 ps, and T6 signs off with +10.8 ps at FF
+(``runs/tile-route.rst``, section 7).
+
+9 Found on the way
+------------------
+
+- The tile's views carried the SDC's BUFx2 on every data input, which
+  ``write_timing_model`` counts into that input's arcs (6 to 60 ps at SS,
+  up to 20 ps at FF against views written without it). Only the clock port
+  had been left bare. flow/tile/views.tcl now drops every driving cell while
+  it reads the SDC.
+- A run of the top through global routing on T5's views (run P8e) stopped in
+  setup repair with GRT-0228 (an edge's usage at 65534). With the tree's
+  double-spaced rules taken off the clock nets the repair ran, but the
+  incremental route then ended with congestion (GRT-0116). A full reroute
+  after it cleared the congestion and lost 75 ps of setup (WNS +21.5 to
+  -56.3 ps), so the stage now keeps the repaired routes with
+  ``-allow_congestion``. P8 ended the stage with no overflow.
+- The top's ECO first ran SS and then FF. Hold buffers from an FF session
+  cannot see SS setup, so FF now goes first and the SS session repairs
+  setup with every buffer kept.
+- The first FF session of P8's ECO stopped in detailed routing with
+  DRT-1231 on ``u_axi_regs.g_staging[1].value[25]``'s SI pin, a net that the
+  ECO had not touched. The stage now clears that net's wires and routes
+  again, which the second session did once.
+
+10 Run P8: results
+------------------
+
+P8 was built with ``make top-final`` from the power grid onward on T6's
+views (commits ``5152e5f`` to ``22df507`` for the stages up to routing). The
+stages' own reports read:
+
+================================  ==================  ==================
+Stage                             P7                  P8
+================================  ==================  ==================
+Tree, SS setup WNS (estimate)     -154.6 ps           -206.6 ps,
+                                                      13 endpoints
+Hold buffers at FF after the      -                   1,286
+tree, both modes
+Global route, SS WNS after        +5.4 ps             +9.9 ps
+repair
+Global-route overflow             0                   0
+Detailed route, violations        0                   0
+Detailed route, SS WNS            -10.6 ps            -5.8 ps, 4 endpoints
+Standard cells after routing      35,031              35,353
+Vt mix (SLVT / RVT)               7.7% / 80.9%        6.4% / 83.2%
+================================  ==================  ==================
+
+Sign-off's checks were run on P8's routed database before the ECO (filled
+by flow/final.tcl into a scratch folder, ``--only`` the physical groups, so
+not a sign-off). Setup passed in both modes at every corner (P7: -10.6 ps).
+The spine check of flow/check_floorplan.py passed with all 232 registers
+inside the region (P7: 14 outside), and every other floorplan item passed.
+The misses that remained are given in the following table.
+
+====================  ===========================  ==========================
+Check                 P7                           P8 before the ECO
+====================  ===========================  ==========================
+Hold, func            -17.8 ps (FF, 98 endpoints)  -20.5 ps (FF, 114)
+Hold, shift           -31.5 ps                     -56.0 ps (SS, 41),
+                                                   -49.3 ps (FF, 120)
+Slew, SS              54 pins, worst 469 ps        29 pins, worst 419 ps
+Capacitance           1 pin                        none
+Clock slew, TT        66.7 ps on 18 pins           88.0 ps on 25 pins
+                                                   (``u_axi_regs.
+                                                   write_address``)
+Port skew, clk        pass                         92.4 ps against 62.5 ps
+                                                   at SS (9 row FIFO and
+                                                   row accumulator
+                                                   registers)
+Port buffers          pass                         13 ``s_axi_araddr`` and
+                                                   ``awaddr`` inputs without
+                                                   a buffer
+====================  ===========================  ==========================
+
+The ECO's FF session then repaired hold to 15 ps with 1,027 buffers, and its
+detailed route ended with 123 violations (87 M2 shorts between new
+hold-buffer nets and old wires) after one restart on DRT-1231. Timed at SS
+on its extraction, the result missed setup by 153.9 ps on 452 endpoints.
+The worst path runs from ``u_axi_regs.window_target`` through 18 hold
+buffers into ``u_current1``'s ``wd_in``. The cause is in the tree, not in
+the ECO: the SRAM's clock driver stood at its tap, 36.7 fF of wire from the
+pin, with a slew of 196 ps and 86 ps of wire delay at FF. That wire's delay
+hardly falls from SS to FF while the tree's does, so the SRAM was clocked
+120 ps before the registers at SS and 105 ps after them at FF. A hold fix
+at FF is then a setup miss at SS. The SS session was stopped, and the top
+was not signed off in this pass.
+
+Run P9 started from P8's placement with each macro's clock driver halfway
+to its pin and a BUFx12 beside the pin (flow/top/cts.tcl). After its tree,
+every macro pin lay within 25 ps below its target, and the FF hold repair of
+the tree stage found a total hold slack of -5.3 ns (func) and -10.7 ns
+(shift) against P8's -12.2 and -22.7 ns, but still inserted 1,232 buffers.
+P9 was left in global and detailed routing when this record was written.
