@@ -39,6 +39,27 @@ Fix: the tile grid's halo is 0.54 um above and below the tiles
 (flow/top/pdn.tcl). The VSS straps then run from 155.497 to 195.503 um and
 the net gets 8 more M2-M5 via stacks in the same window.
 
+Sign-off's ``ir`` check on P8's routed database read::
+
+    drop/VDD pass 0.85543 % (at most 2), 5.99 mV at (20.52, 238.41)
+    drop/VSS pass 0.88386 % (at most 2), 6.19 mV at (20.52, 281.34)
+
+=======  ==================  ==================
+Rail     P7                  P8
+=======  ==================  ==================
+VDD      4.63 mV (0.66%)     5.99 mV (0.86%)
+VSS      39.88 mV (5.70%)    6.19 mV (0.88%)
+=======  ==================  ==================
+
+Both worst nodes of P8 are clock pads beside the row FIFO SRAMs at the west
+edge. The picture gives each rail's worst drop in 2 um bins, P7 above and
+P8 below, VSS left and VDD right, from blue (none) to red (40 mV), with
+black where no cell sits (tiles and SRAMs). It is written by
+flow/ir_map.py from the runs' ``ir/NET.voltage.csv``.
+
+.. image:: img/neuron_engine_ir.png
+   :width: 570px
+
 2 Setup and the gap between the view and flat timing
 ----------------------------------------------------
 

@@ -28,11 +28,11 @@ by sign-off's physical checks before its ECO). The RTL is frozen at commit
 | Tile setup, SS, 1.25 ns | met | +12.5 ps (signoff) | T6 |
 | Tile hold, SS / TT / FF | met | +33.8 / +20.4 / +10.8 ps (signoff) | T6 |
 | Tile DRC, LVS, IR, equivalence | clean | passed (signoff); IR 0.15% against 1% | T6 |
-| Top setup, SS | met | met in both modes at every corner, before the ECO | P8 |
+| Top setup, SS | met | +14.5 ps, met in both modes at every corner, before the ECO | P8 |
 | Top hold | met | -20.5 ps functional (FF, 114 endpoints), -56.0 ps shift (SS) | P8 |
 | Top slew and capacitance | within the Liberty limits | 29 slews over 320 ps at SS (worst 419 ps), no capacitance miss | P8 |
 | Top clock slew at TT | at most 60 ps | 88.0 ps on 25 AXI register pins | P8 |
-| Top IR drop | at most 2% | VSS 5.7% (P7); fixed in the grid for P8, see below | P7, P8 |
+| Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
 | Top DRC, LVS, equivalence | clean | passed (signoff), 0 routing violations in P8 | P7, P8 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T6 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.4% SLVT, 83.2% RVT | P8 |
@@ -70,10 +70,10 @@ in SIGNOFF PASS with 27 checks passed, both modes timed at SS, TT and FF
 RTL check, gate simulation, coverage and mutants. Its figures are in
 `runs/signoff.csv`.
 
-The top is not signed off. Run P8 closed setup, the spine region and most of
-the slews, and its grid carries the fix for the VSS drop, but hold, clock
-slew, port skew and 29 slews remain, and its ECO stage did not finish
-(`runs/closure.rst`). Open, each with its figure in `signoff/pending`:
+The top is not signed off. Run P8 closed setup (+14.5 ps at SS), IR drop
+(VSS from 5.7% to 0.88%, since two spine rails had no via to any strap), the
+spine region and most of the slews, but hold, clock slew, port skew and 29
+slews remain, and its ECO stage did not finish (`runs/closure.rst`). Open, each with its figure in `signoff/pending`:
 
 - Top hold and the tree: the SRAMs' clock pins hung on long wires from their
   taps in P8, so they were clocked 120 ps early at SS and 105 ps late at FF,
@@ -83,9 +83,6 @@ slew, port skew and 29 slews remain, and its ECO stage did not finish
 - Top electrical and clocks: 29 slews at SS, 13 AXI address inputs without a
   port buffer, clock slew of 88.0 ps at TT on the AXI registers and port
   skew of 92.4 ps on nine row-port registers (P8).
-- Top IR drop: the cause of P7's 5.7% VSS drop was two spine rails without a
-  via to any strap (the tile grid's halo); the grid is fixed, see the IR
-  line of `signoff/pending` for P8's figure.
 - Top gate simulation: the lane's schedule assertion is live before the
   core reset reaches a tile simulated from a random start. Every hold-off
   that passes sign-off's design check changes the tile's synthesized netlist
