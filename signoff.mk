@@ -11,7 +11,7 @@ FLAT_OUT    := build/flat-timing
 # command on each, then the checks that the command does not make. Every
 # step runs whatever an earlier one gave, and the log ends with a line per
 # step. It is not part of CI.
-SIGNOFF_STEPS ?= signoff-tile signoff-top own-checks
+SIGNOFF_STEPS ?= signoff-tile signoff-top tile-vt top-vt signoff-tile-vt signoff-top-vt own-checks
 
 signoff:
 	$(MAKE) tile-views

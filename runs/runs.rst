@@ -42,6 +42,8 @@ P8     22df507    top     detailed route,     met        0             -20.5 ps 
                           ECO stopped
 P9     ea48965    top     global route,       -21.6 ps   -253.6 ps     -         0         -      not finished             ``closure.rst``
                           routing
+V1     -          tile    Vt ECO on T5 copy   +15.9 ps   0             +7.0 ps   -         0      4.7% SLVT, 86.4% RVT     ``vt-eco.rst``
+V2     -          top     Vt ECO on P7 copy   -          -             -24.1 ps  -         0      0.9% SLVT, 97.7% RVT     ``vt-eco.rst``
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -1,0 +1,318 @@
+..
+   ============================================================================
+   vt-eco.rst : Vt-swap ECO of the closed tile and top
+   ============================================================================
+
+===============================================
+Runs V1 and V2: Vt-swap ECO of the tile and top
+===============================================
+
+Both levels met the product's Vt mix when closed, so the ECO moves cells to
+a slower, lower-leakage flavour wherever their paths keep margin, and
+proves that nothing else changed. Run V1 is the tile and run V2 the top.
+Their figures come from copies of the closed databases of run T5
+(``6_final.odb`` with ``5_4_eco.spef``) and run P7 (``6_final.odb`` with
+``5_3_route.spef``), taken before the closure runs rebuilt them, so the
+closure's own databases will give the final figures.
+
+1 Method
+========
+
+The stage is ``flow/vt_eco.tcl``, run from ``flow/vt.mk`` (``make tile-vt``
+and ``make top-vt``) on the closed, filled and routed database. The
+``_SL``, ``_L`` and ``_R`` twins of every ASAP7 cell have the same LEF
+macro apart from the implant layers (all 212 checked), so a swap keeps
+the footprint, the pins and the wires, and no routing or extraction is
+needed. The closed SPEF serves the ECO database unchanged.
+
+Every session loads one corner and one mode, starts from the closed
+database and takes its timing as the baseline. An endpoint may not fall
+below its margin (setup 20 ps, hold 10 ps), nor below its closed slack
+where that was under the margin already, and no slew or capacitance
+violator may appear or get worse. The sessions run in the following
+order.
+
+========  ========  =====  ==============================================
+Session   Corner    Mode   Work
+========  ========  =====  ==============================================
+search    SS        func   swaps in passes, each followed by step-backs
+check     FF        func   hold, setup and slew; offenders stepped back
+check     FF        shift  the same, with the shift constraints
+check     TT        func
+check     TT        shift
+check     SS        shift
+check     SS        func
+write     -         -      swaps applied, fill re-flavoured, DEF written
+========  ========  =====  ==============================================
+
+The search takes each cell one step a pass (SLVT to LVT, LVT to RVT). A cell
+steps when the worst setup slack through it, less the margin, covers its
+arc delay times the step's share (0.35 from SLVT, 0.45 from LVT) times the
+pass factor, which falls from 8 to 0.75. After each pass the offending
+paths step back their swapped cells, those of the latest pass and the
+slowest first, until the estimate covers the deficit, and the round is
+timed again. The checks repeat in rounds until one steps nothing back. The
+shift mode is timed with its own SDC in sessions of its own, and hold at
+FF in a session with FF alone, so the generated ``axi_clk`` of the top
+never mixes corners.
+
+Clock tree cells, flops, latches and clock gates keep their flavour, since
+the tree was balanced with their pins. In the tile, every cell from an
+input to its first register or from its last register to an output, and
+every cell that loads a net of such a path, keeps its flavour too, so that
+the tile's views and the top's closure on them stand.
+
+Fill takes the implant of the cell on its left, as ``filler_placement``
+chose it in 96.5% of the tile's fill cells; where that cell changed
+flavour, the fill beside it is swapped to the same flavour and stays in
+place.
+
+2 Tile, run V1
+==============
+
+The search of the tile took 433 s, each check 80 to 95 s, and
+``make tile-vt`` 21 minutes with the views. Round 1 of the checks stepped
+nothing back. A second run in a folder of its own with the final script (the later
+changes touched only slew offenders, the macro leakage figure and a
+report's name) gave the same swap list and byte-equal views in 24
+minutes. The mix before and after is given in the following table,
+counted over standard cells (fill, decaps and taps left out).
+
+======  ================  ================  =================  =================
+Vt      Cells, T5         Cells, V1         Area, T5           Area, V1
+======  ================  ================  =================  =================
+RVT     40,966 (72.6%)    48,790 (86.4%)    4,821.6 um2        5,561.7 um2
+LVT     1,279 (2.3%)      4,994 (8.8%)      133.7 um2          520.5 um2
+SLVT    14,212 (25.2%)    2,673 (4.7%)      1,412.8 um2        285.8 um2
+total   56,457            56,457            6,368.1 um2        6,368.1 um2
+======  ================  ================  =================  =================
+
+``flow/check_vt_mix.py`` gives ``PASS SLVT share 4.73%, at most 35%`` and
+``PASS RVT share 86.42%, at least 30%`` on the ECO database. Of 12,357
+cells swapped, 7,006 went from SLVT to RVT, 4,533 from SLVT to LVT and 818
+from LVT to RVT; 11,124 fill cells followed them.
+
+Leakage as OpenSTA gives it, with the default activity, is given in the
+following table.
+
+======  ==========  ==========  ======
+Corner  T5          V1          Change
+======  ==========  ==========  ======
+TT      0.1170 mW   0.0320 mW   -73%
+SS      0.7576 mW   0.2470 mW   -67%
+FF      0.0750 mW   0.0209 mW   -72%
+======  ==========  ==========  ======
+
+The worst slack of each session, before and after the swaps, is given in
+the following table. Shift setup is against the 10 ns shift period.
+
+======  =====  ======================  ======================
+Corner  Mode   Setup, T5 -> V1 (ps)    Hold, T5 -> V1 (ps)
+======  =====  ======================  ======================
+SS      func   +14.8 -> +15.9          +30.8 -> +30.2
+SS      shift  +7,159.7 (equal)        +30.9 -> +30.2
+TT      func   +366.6 -> +359.8        +15.9 (equal)
+TT      shift  +7,250.3 (equal)        +17.8 -> +17.3
+FF      func   +425.4 (equal)          +9.6 (equal)
+FF      shift  +7,301.2 (equal)        +10.4 (equal)
+======  =====  ======================  ======================
+
+No slew, capacitance or fanout violation exists before or after. The cells
+that keep their closed flavour are given in the following table, with the
+reason.
+
+============================================  =======  =======
+Reason                                         SLVT     LVT
+============================================  =======  =======
+clock tree (buffers and clock gates)           49       46
+sequential (their clock pins set the tree)     17       0
+on a port path or loading one                  0        49
+slack below the cost of a step                 1,904    300
+stepped back after a try                       703      66
+============================================  =======  =======
+
+A further 915 cells went from SLVT to LVT and were stepped back from RVT.
+
+2.1 Views
+---------
+
+The views of the ECO database were written one corner a session by
+``flow/tile/views.tcl`` and compared with views written by the same script
+from the closed database. ``flow/compare_views.py`` found every arc of the
+three corners, the register insertion and the abstract equal::
+
+    SS     285 timing arcs,   44 pins and groups,    0 moved
+    ...
+    PASS  every arc within 0.01 in SS TT FF, abstract equal
+
+On a copy of the ECO view with one value of the clock-to-output table of
+``rec_out_valid`` raised by 1.5 ps at FF, the script failed as it should::
+
+    MOVED FF cell(neuron_tile)/pin(rec_out_valid)/timing(clk rising_edge): cell_rise(template_1)/values by 1.5
+    FAIL  1 arcs or abstracts moved beyond 0.01
+
+The views kept with T5 (written before commit ``22df507`` dropped the input
+driving cells from the view's SDC) differ from the rewritten closed views
+on 216 input arcs a corner, by up to 60 ps at SS and 20 ps at FF. That
+difference is the view flow's, not the ECO's, which is why the stage writes
+the closed views again. No arc moved, so the top is timed on views equal to
+the closed ones.
+
+2.2 Sign-off
+------------
+
+``make signoff-tile-vt`` ran on the copies in ``build/h-vt/signoff/tile``
+(``VT_SIGNOFF_ARGS="-j 4"``). It ended in ``SIGNOFF FAIL`` with 29 checks passed after 47 minutes. The
+one failure is ``record``: ``runs/signoff.csv has no row for
+neuron_tile.vt: run once with --record, and commit it``. ``macros``,
+``antenna``, ``rebuilt`` and ``levels`` had nothing to judge. The checks
+that the ECO bears on gave the following results.
+
+- ``frozen``: 16 of 16 items with 0 changes (logic, placement, pins,
+  outline, clock tree, M1 to M6 and V1 to V5), with 12,357 cells resized, 0
+  added, removed or moved and 0 nets rerouted.
+- ``equiv``: all 3,024 registers' next states, clocks and resets and all 65
+  outputs proved equal to the synthesised netlist.
+- ``goals``: leakage 0.0439 mW at TT on the sign-off workload, against
+  0.1597 mW in T5 (-72.5%); total power 2.035 mW against 2.098 mW.
+- ``faults``: ``slvt_heavy_tile`` passed, so the Vt-mix script passes on
+  the ECO database and fails with ``FAIL  SLVT share`` once 40% of its
+  cells are SLVT.
+- ``drc``, ``lvs``, ``routing``, ``electrical``, ``gatesim`` (18 of 18) and
+  ``mutants`` passed.
+
+The sign-off slack of T5 and V1 is given in the following table.
+
+======  ======================  ======================
+Corner  Setup, T5 -> V1 (ps)    Hold, T5 -> V1 (ps)
+======  ======================  ======================
+SS      +14.8 -> +15.9          +23.0 (equal)
+TT      +366.6 -> +359.8        +12.4 (equal)
+FF      +429.3 (equal)          +7.0 (equal)
+======  ======================  ======================
+
+Shift setup stays at +7.16 ns at SS, and shift hold equals the functional
+hold at every corner in both runs.
+
+3 Top, run V2
+=============
+
+The top was timed on the tile's ECO views (equal to the closed ones). The
+search took 122 s and ``make top-vt`` 18 minutes; a second run with the
+final script gave the same swap list and mix. Round 1 took 30 steps back
+(27 for hold at FF in the functional mode, 2 at TT, 1 in the shift mode at
+SS), which returned 18 cells to their closed flavour; round 2 took none. The mix before and after is given in the following
+table, counted over the top's own standard cells (fill, decaps, taps, tiles
+and SRAMs left out).
+
+======  ================  ================  =================  =================
+Vt      Cells, P7         Cells, V2         Area, P7           Area, V2
+======  ================  ================  =================  =================
+RVT     28,355 (80.9%)    34,217 (97.7%)    4,217.4 um2        4,815.1 um2
+LVT     3,979 (11.4%)     500 (1.4%)        388.5 um2          51.8 um2
+SLVT    2,697 (7.7%)      314 (0.9%)        305.4 um2          44.4 um2
+total   35,031            35,031            4,911.3 um2        4,911.3 um2
+======  ================  ================  =================  =================
+
+``flow/check_vt_mix.py`` gives ``PASS SLVT share 0.90%`` and ``PASS RVT
+share 97.68%``. Of 6,173 cells swapped, 2,072 went from SLVT to RVT, 311
+from SLVT to LVT and 3,790 from LVT to RVT; 38,488 fill cells followed
+them. The SRAMs' typical view carries 1.031 mW of leakage at every corner,
+which the ECO cannot touch, so leakage is given for the standard cells
+alone in the following table (the tiles' views carry none).
+
+======  ==========  ==========  ======
+Corner  P7          V2          Change
+======  ==========  ==========  ======
+TT      0.0411 mW   0.0109 mW   -73%
+SS      0.3161 mW   0.1103 mW   -65%
+FF      0.0253 mW   0.0069 mW   -73%
+======  ==========  ==========  ======
+
+The worst slack of each session, and the pins over a slew or capacitance
+limit, are given in the following table. The top was not closed in P7,
+and the misses that it had stay where they were or improve.
+
+======  =====  ======================  ======================  ==========
+Corner  Mode   Setup, P7 -> V2 (ps)    Hold, P7 -> V2 (ps)     Slew, cap
+======  =====  ======================  ======================  ==========
+SS      func   -10.6 (equal)           +0.7 (equal)            55 -> 54
+SS      shift  +144.5 -> +27.7         +26.5 (equal)           55 -> 54
+TT      func   +255.6 -> +239.6        -6.7 (equal)            6 (equal)
+TT      shift  +472.7 -> +402.1        +13.4 -> +15.1          6 (equal)
+FF      func   +317.5 -> +297.3        -15.5 -> -11.8          4 (equal)
+FF      shift  +653.4 -> +600.6        -15.5 -> -11.8          4 (equal)
+======  =====  ======================  ======================  ==========
+
+The shift mode's setup at SS fell on the reset bound (``set_max_delay``
+1250 ps from ``rst_n`` through the test bypass to
+``u_command_bridge.command_ack``), on which three cells went from SLVT to
+LVT and five from LVT to RVT; its 27.7 ps still keep the 20 ps margin.
+The cells that keep their closed flavour are given in the following table,
+from the search, before the 18 cells that the checks returned.
+
+============================================  =======  =======
+Reason                                         SLVT     LVT
+============================================  =======  =======
+clock tree (buffers and clock gates)           141      36
+sequential (lockup latches, synchronisers)     28       1
+slack below the cost of a step                 85       55
+stepped back after a try                       48       91
+============================================  =======  =======
+
+3.1 Sign-off
+------------
+
+``make signoff-top-vt`` ran on the copies in ``build/h-vt/signoff/top``,
+with the tile's ECO run V1 as the macro's report, and took 105 minutes. It
+ended in ``SIGNOFF FAIL`` with 25 checks passed. ``frozen`` passed with 0
+changes in 22 items (logic, placement, pins, outline, clock tree, M1 to M9
+and V1 to V8), with 6,173 cells resized and 0 added, removed or moved;
+``equiv``, ``drc``, ``lvs``, ``routing``, ``rtl``, ``mutants`` and
+``power`` passed. ``goals`` passed with a leakage of 1.044 mW at TT on the
+sign-off workload, against 1.082 mW in P7 (total power 61.33 mW against
+61.81 mW), and ``faults`` passed ``slvt_heavy_top``.
+
+Five of the failed checks are P7's open misses, which the ECO did not
+cause, and two follow from the configuration being new. They are
+given, against P7, in the following table.
+
+==============  ==============================================  ==============================================
+Check           P7                                              V2
+==============  ==============================================  ==============================================
+slack, setup    -10.6 ps, 1 endpoint (func, SS)                 -10.6 ps, 1 endpoint
+slack, hold     -17.8 ps func FF (98 endpoints),                -17.8 ps func FF (87 endpoints),
+                -31.5 ps shift SS (23)                          -24.1 ps shift SS (18)
+electrical      54 slew pins (worst 469.4 ps), 1 cap pin at SS  53 slew pins (worst 469.2 ps), 1 cap pin at SS
+clocks          66.7 ps clock slew at TT, 18 pins               66.7 ps, 18 pins
+ir              VSS 5.697%                                      VSS 5.705%
+gatesim         lane schedule assertion in every run            the same
+levels          tile T5 says PASS                               tile V1 says FAIL (its record check)
+record          -                                               no row for ``neuron_engine.vt``
+==============  ==============================================  ==============================================
+
+The VSS drop grew by 0.008 points at the same spot (39.9 mV at 288.8,
+155.5 um). The ECO moved no wire, so the change comes from the swapped
+cells' power on the workload; the drop was over its 2% limit before.
+
+4 Open points
+=============
+
+- Neither configuration has a row in ``runs/signoff.csv`` yet, so
+  ``record`` fails in both runs and ``levels`` fails at the top until the
+  tile's ECO run passes. A run with ``--record`` (``SIGNOFF_FLAGS``, as
+  ``signoff.mk`` sets it) writes the rows.
+- The figures are from copies of T5 and P7. The closure runs will rebuild
+  both databases, and ``make tile-vt`` and ``make top-vt`` must then run on
+  them. The leakage goals (at most 0.1596 mW and 1.081 mW at TT) sit just
+  under the T5 and P7 figures and must follow the new closed runs.
+- The top's misses of P7 stay open in its ECO run. The pending list names
+  none of them for ``neuron_engine.vt``, and the run printed them as FAIL.
+- The search saves most where slack is wide. In a first tile run, before
+  the step-backs took the latest pass first, a pass factor of 0.5 stepped
+  back more than it swapped (849 steps, 880 step-backs), so the passes end
+  at 0.75.
+- Flops, latches and clock gates keep their flavour, since their clock pins
+  load the tree that was balanced for them.
+- The ECO scripts only judge timing with OpenSTA on the flow's SPEF; the
+  sign-off runs extract again.

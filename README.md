@@ -93,7 +93,12 @@ slews remain, and its ECO stage did not finish (`runs/closure.rst`). Open, each 
 - Five tile and two top mutants survive; six are shown equivalent by the
   exhaustive exp/log check and one changes results only at record spacings
   that the schedule never allows (`runs/mutants.rst`).
-- The Vt-mix ECO stages and the release are not done.
+- The Vt-mix ECO stages (`make tile-vt`, `make top-vt`, each with its own
+  sign-off configuration and a `[frozen]` table) were run only on copies of
+  T5 and P7 (runs V1 and V2, `runs/vt-eco.rst`): the tile's leakage fell by
+  72.5% at 4.7% SLVT with no new violation, and its sign-off failed only
+  `record`. They must run again on the closed databases, and the leakage
+  goals in `signoff/*.vt.toml` follow those runs. No release was made.
 
 ## RTL freeze and outlines
 
