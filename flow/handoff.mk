@@ -44,7 +44,7 @@ define handoff_level
 	@test -f $(4) || { echo "handoff: no GDS $(4)"; exit 1; }
 
 	$(STAMP) $(HANDOFF_WORK)/$(1)/export.stamp --log $(HANDOFF_WORK)/$(1)/export.log \
-	  --inputs $(3) flow/handoff/export.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --inputs $(3) flow/handoff/export.tcl flow/netlist.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --outputs $(HANDOFF_OUT)/$(1)/$(1).lef $(HANDOFF_OUT)/$(1)/$(1).v \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).spef) -- \
 	  env DESIGN=$(1) ODB_IN=$(3) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) CORNERS="$(HANDOFF_CORNERS)" \

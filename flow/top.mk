@@ -132,13 +132,29 @@ top-route: top-cts
 # repaired to 15 ps, above the 4 to 6 ps by which flat timing reads worse.
 TOP_ECO_HOLD_MARGIN := 15
 
+# Before the first session, the routed clock leaves are read at TT, where
+# sign-off judges clock slew, and the port registers' clocks at SS, where
+# they spread most (clock_plan.tcl). The FF session makes those edits first.
+TOP_CLOCK_PLAN := $(TOP_REPORT)/5_4_clock_plan_tt.txt $(TOP_REPORT)/5_4_clock_plan_ss.txt
+
 top-eco: top-route
+	$(STAMP) $(TOP)/5_4_plan_tt.stamp --log $(TOP)/logs/5_4_plan_tt.log \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_TT.lib \
+	  flow/top/clock_plan.tcl --outputs $(TOP_REPORT)/5_4_clock_plan_tt.txt -- \
+	  env $(TOP_STAGE_ENV) CORNER=TT ODB_IN=$(TOP)/5_3_route.odb SPEF_IN=$(TOP)/5_3_route.spef \
+	  PLAN_OUT=$(TOP_REPORT)/5_4_clock_plan_tt.txt $(OPENROAD) flow/top/clock_plan.tcl
+	$(STAMP) $(TOP)/5_4_plan_ss.stamp --log $(TOP)/logs/5_4_plan_ss.log \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/clock_plan.tcl \
+	  --outputs $(TOP_REPORT)/5_4_clock_plan_ss.txt -- \
+	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb SPEF_IN=$(TOP)/5_3_route.spef \
+	  PLAN_OUT=$(TOP_REPORT)/5_4_clock_plan_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
 	$(STAMP) $(TOP)/5_4_eco_ff.stamp --log $(TOP)/logs/5_4_eco_ff.log \
 	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  flow/top/clock_eco.tcl $(TOP_CLOCK_PLAN) \
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
 	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
 	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \

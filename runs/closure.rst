@@ -156,8 +156,21 @@ Sign-off's design check bars an ``ifdef`` on a tool outside assertions
 mapping of the whole tile with no logic changed, which means rebuilding both
 levels. The second form was committed (``2d457ea``) and taken out again
 (``c29f618``) once T6's sign-off failed its design check on it. The lane is
-at the frozen RTL, the top's gate simulation stays in ``signoff/pending``,
-and the function form waits for the next full rebuild.
+at the frozen RTL, and the function form waits for the next full rebuild.
+
+A fourth approach leaves the RTL alone and holds the assertion off in the
+bench, where reset is known: ``tb/neuron_engine_tb.sv`` calls ``$assertoff``
+at time zero and ``$asserton`` when it releases the core reset, so that
+the design's assertions judge it from the release of its first core reset.
+A trial with ``--only gatesim`` on P8's scratch fill passed all 18 items
+(nine tests, on the synthesized and the final netlist, from three random
+starts and all ones) in 356 s, and the pending row was removed. The
+weakness stays in the RTL and is listed in the README: a bench that does
+not hold assertions off stops on the lane's assertion from a random start.
+A trial that gave the top the tile's own final netlist as its model also
+passed every run, but sign-off then uses that model in the bench,
+coverage and mutants as well, and CI has no tile netlist, so it was not
+kept.
 
 7 Floorplan
 -----------

@@ -30,10 +30,10 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "Vt-swap ECO on the closed, routed tile"
 
 # Leakage at the typical corner on the sign-off workload must fall below
-# the closed tile's (run T5: 0.1597 mW).
+# the closed tile's (run T6: 0.1563 mW).
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.1596
+max    = 0.1562
 
 # The product's Vt mix, judged by the project's own script: it passes on
 # the ECO database and fails once 40% of its cells are made SLVT.

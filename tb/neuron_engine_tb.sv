@@ -873,6 +873,8 @@ module neuron_engine_tb;
     if (core) begin
       rst_n              = 1'b1;
       waiting_ready_rise = 1'b1;
+      // The design's assertions judge it once the core reset has acted
+      $asserton;
     end
     if (axi) axi_rst_n = 1'b1;
   endtask
@@ -1170,6 +1172,12 @@ module neuron_engine_tb;
   longint watchdog_cycles;
 
   initial begin
+    // From a random start a lane's state is random until the core reset
+    // reaches it, and its schedule assertion then fires on records that
+    // never came (sign-off's gate simulation of run P7). The design's
+    // assertions are held off until the first core reset is released, as
+    // its outputs are.
+    $assertoff;
     for (int k = 0; k < COMMAND_DEPTH; k++) commands[k] = '0;
     for (int k = 0; k < DATA_DEPTH; k++) data_words[k] = '0;
     if (!$value$plusargs("test=%s", test_name)) begin

@@ -20,18 +20,8 @@ write_abstract_lef -bloat_occupied_layers $out/$design.lef
 # Netlist
 # ----------------------------------------------------------------------------
 
-# Masters without a signal pin (fill, decap, taps)
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] in $physical} continue
-  set signals 0
-  foreach term [$master getMTerms] {
-    if {[$term getSigType] ni {POWER GROUND}} { incr signals }
-  }
-  if {!$signals} { lappend physical [$master getName] }
-}
-write_verilog -remove_cells $physical $out/$design.v
+source $::env(FLOW_DIR)/netlist.tcl
+write_logical_netlist $out/$design.v
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The first session mends the clock leaves and the input ports found by
+# clock_plan.tcl before it repairs hold, so that hold is repaired on them.
+set ::eco_nets {}
+if {[info exists ::env(CLOCK_PLAN)]} {
+  source $::env(FLOW_DIR)/top/clock_eco.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -82,6 +89,13 @@ foreach net [$block getNets] {
       incr touched
       break
     }
+  }
+}
+foreach net [lsort -unique $::eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
   }
 }
 puts "cells added: [expr {[llength [$block getInsts]] - [array size before]}], nets rerouted: $touched"

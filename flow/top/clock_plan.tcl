@@ -1,0 +1,290 @@
+# ============================================================================
+# clock_plan.tcl : clock nets of the routed neuron_engine that the ECO mends
+# ============================================================================
+
+# Reads the routed top at one corner and writes the clock edits that the
+# ECO's first session makes (clock_eco.tcl), one per line:
+#
+#   split NET MASTER X Y PIN...   a copy of NET's driver at (X, Y) um, fed
+#                                 like it, takes PIN... off NET
+#   move PIN NET                  the register's clock pin goes to NET
+#
+# At TT, where sign-off judges clock slew (60 ps), a leaf whose registers
+# see more than SLEW_LIMIT is split along its long side. Run P9 had leaves
+# of 4 and 5 AXI address registers spread over 131 um of one column (88.8 ps)
+# and leaves of 23 to 31 registers over 80 to 97 um (61.4 ps). A copy of the
+# driver, fed from the same net, keeps the registers at their depth, where a
+# buffer below the leaf would make them 20 to 30 ps later.
+#
+# At SS, where the port registers spread most, a register on a port path
+# clocked more than SKEW_LIMIT after the port registers' mean moves to the
+# nearest leaf of its own clock gate whose registers are clocked near that
+# mean. In run P9 seven row_port.beat_data registers were 63.5 ps late
+# against sign-off's 62.5 ps.
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+read_spef $::env(SPEF_IN)
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 52.0}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 45.0}]
+report_worst_slack -max -digits 1
+
+set plan [open $::env(PLAN_OUT) w]
+puts $plan "# clock ECO plan of [file tail $::env(ODB_IN)] at $corner, written by flow/top/clock_plan.tcl"
+
+proc location {term} {
+  lassign [[$term getInst] getLocation] x y
+  return [list [expr {$x / $::unit}] [expr {$y / $::unit}]]
+}
+
+proc sta_pin {term} {
+  return [get_pins [get_full_name [get_cells [[$term getInst] getName]]]/[[$term getMTerm] getName]]
+}
+
+# Register clock pins of the design, by their net
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set term [$inst findITerm CLK]
+    if {[$term getNet] ne "NULL"} {
+      lappend pins $term
+    }
+  }
+  return $pins
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Slew, at TT
+# ----------------------------------------------------------------------------
+
+if {$corner eq "TT"} {
+  set worst [dict create]
+  foreach term [register_clock_pins] {
+    set slew [get_property [sta_pin $term] slew_max_rise]
+    set net [$term getNet]
+    if {$slew > $slew_limit} {
+      dict set worst [$net getName] $slew
+    }
+  }
+  set splits 0
+  dict for {name slew} $worst {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts $plan "# $name: slew [format %.1f $slew] ps, driven by no buffer, left"
+      continue
+    }
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend sinks [concat [location $term] [list $term]]
+      }
+    }
+    set xs [lsort -real [lmap s $sinks {lindex $s 0}]]
+    set ys [lsort -real [lmap s $sinks {lindex $s 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set span [expr {max($width, $height)}]
+    set groups [expr {max(2, int(ceil($span / 40.0)))}]
+    set groups [expr {min($groups, [llength $sinks])}]
+    # Cut the sinks, sorted along the long side, at the widest gaps
+    set sorted [lsort -real -index $axis $sinks]
+    set gaps {}
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      lappend gaps [list $index [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]]
+    }
+    # Gaps under 10 um are not cut: the registers beside each other share a
+    # copy.
+    set wide {}
+    foreach gap $gaps {
+      if {[lindex $gap 1] >= 10.0} {
+        lappend wide $gap
+      }
+    }
+    set wide [lsort -real -decreasing -index 1 $wide]
+    if {[llength $wide] == 0} {
+      set wide [list [lindex [lsort -real -decreasing -index 1 $gaps] 0]]
+    }
+    set cuts [lsort -integer [lmap gap [lrange $wide 0 [expr {$groups - 2}]] {lindex $gap 0}]]
+    set start 0
+    set parts {}
+    foreach cut [concat $cuts [list [llength $sorted]]] {
+      lappend parts [lrange $sorted $start [expr {$cut - 1}]]
+      set start $cut
+    }
+    # The part nearest the driver stays on the net
+    lassign [location $driver] dx dy
+    set keep 0
+    set best 1e18
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      foreach sink [lindex $parts $index] {
+        set distance [expr {abs([lindex $sink 0] - $dx) + abs([lindex $sink 1] - $dy)}]
+        if {$distance < $best} {
+          set best $distance
+          set keep $index
+        }
+      }
+    }
+    puts $plan [format "# %s: slew %.1f ps, %d sinks over %.1f x %.1f um, driver %s at (%.1f, %.1f)" \
+      $name $slew [llength $sinks] $width $height [[$driver getInst] getName] $dx $dy]
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      if {$index == $keep} continue
+      set part [lindex $parts $index]
+      set cx [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 0}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 1}]] / [llength $part]}]
+      set pins [lmap s $part {set term [lindex $s 2]; list [[$term getInst] getName]/[[$term getMTerm] getName]}]
+      puts $plan [format "split %s %s %.3f %.3f %s" [list $name] [[[$driver getInst] getMaster] getName] $cx $cy [join $pins " "]]
+      incr splits
+    }
+  }
+  puts "clock plan: [dict size $worst] leaves over $slew_limit ps at TT, $splits copies of their drivers"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers, at SS
+# ----------------------------------------------------------------------------
+
+# The nearest clock gate above a clock net, or "free"
+proc gate_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return free
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver getInst] getName]
+    }
+    if {![string match BUF* $master]} {
+      return free
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return free
+    }
+  }
+  return free
+}
+
+proc sequential {inst} {
+  return [regexp {^(SDFH|DFF|fakeram|neuron_tile|ICG)} [[$inst getMaster] getName]]
+}
+
+if {$corner eq "SS"} {
+  # Registers on a port's path: the first sequential cells after each input
+  # and before each output, as sign-off counts them for port skew. Clocks,
+  # resets and the test controls are left out.
+  set port_registers [dict create]
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {$name in {clk axi_clk rst_n axi_rst_n scan_en test_mode} || [string match scan_* $name]} continue
+    set front [list [$port getNet]]
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$port getIoType] eq "INPUT"} {
+          if {![$term isInputSignal]} continue
+          if {[sequential $inst]} {
+            dict set port_registers [$inst getName] $name
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend front [$other getNet]
+            }
+          }
+        } else {
+          if {![$term isOutputSignal]} continue
+          if {[sequential $inst]} {
+            dict set port_registers [$inst getName] $name
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] ne "CLOCK"} {
+              lappend front [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # Leaves: nets that clock registers, with their registers' mean arrival
+  set leaves [dict create]
+  foreach term [register_clock_pins] {
+    set net [$term getNet]
+    dict lappend leaves [$net getName] [get_property [sta_pin $term] arrival_max_rise]
+  }
+
+  foreach clock {clk axi_clk} {
+    set entries {}
+    dict for {name port} $port_registers {
+      set inst [$block findInst $name]
+      set term [$inst findITerm CLK]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set pin [sta_pin $term]
+      if {[get_full_name [get_property $pin clocks]] ne $clock} continue
+      lappend entries [list $term [get_property $pin arrival_max_rise]]
+    }
+    if {[llength $entries] == 0} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
+    puts $plan [format "# %s: %d port registers, mean arrival %.1f ps" $clock [llength $entries] $mean]
+    foreach entry $entries {
+      lassign $entry term arrival
+      if {$arrival - $mean <= $skew_limit} continue
+      set net [$term getNet]
+      set gate [gate_of $net]
+      lassign [location $term] rx ry
+      set best ""
+      set best_cost 1e18
+      dict for {leaf arrivals} $leaves {
+        if {$leaf eq [$net getName]} continue
+        set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {abs($average - $mean) > 20.0} continue
+        set other [$block findNet $leaf]
+        set driver [driver_of $other]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[gate_of $other] ne $gate} continue
+        lassign [location $driver] dx dy
+        set cost [expr {abs($dx - $rx) + abs($dy - $ry)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $leaf
+          set best_average $average
+        }
+      }
+      set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+      if {$best eq "" || $best_cost > 60.0} {
+        puts $plan [format "# %s at %.1f ps (%+.1f): no leaf of its gate near the mean within 60 um, left" $pin $arrival [expr {$arrival - $mean}]]
+        continue
+      }
+      puts $plan [format "# %s at %.1f ps (%+.1f), to %s (%.1f ps) %.1f um away" $pin $arrival \
+        [expr {$arrival - $mean}] $best $best_average $best_cost]
+      puts $plan "move [list $pin] [list $best]"
+    }
+  }
+}
+close $plan
