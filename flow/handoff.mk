@@ -5,11 +5,12 @@
 HANDOFF_OUT  ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
 
-# The closed databases. A later stage's outputs are given here instead.
-HANDOFF_TILE_ODB ?= $(TILE)/6_final.odb
-HANDOFF_TILE_GDS ?= $(TILE)/6_final.gds
-HANDOFF_TOP_ODB  ?= $(TOP)/6_final.odb
-HANDOFF_TOP_GDS  ?= $(TOP)/6_final.gds
+# The Vt-swap ECO databases of both levels (flow/vt.mk), which are the ones
+# handed off; any other database can be given here instead.
+HANDOFF_TILE_ODB ?= $(TILE)/vt/7_vt.odb
+HANDOFF_TILE_GDS ?= $(TILE)/vt/7_vt.gds
+HANDOFF_TOP_ODB  ?= $(TOP)/vt/7_vt.odb
+HANDOFF_TOP_GDS  ?= $(TOP)/vt/7_vt.gds
 
 HANDOFF_CORNERS       := SS TT FF
 HANDOFF_MODES         := func shift

@@ -286,3 +286,65 @@ every macro pin lay within 25 ps below its target, and the FF hold repair of
 the tree stage found a total hold slack of -5.3 ns (func) and -10.7 ns
 (shift) against P8's -12.2 and -22.7 ns, but still inserted 1,232 buffers.
 P9 was left in global and detailed routing when this record was written.
+
+11 Run P9 and its ECO
+---------------------
+
+P9 (tree stage of ``ea48965``, P8's placement) routed with 0 violations in
+54 minutes. The route stage's own corner table, with SS and FF in one
+session, gave -148.3 ps of hold at FF on ``u_command_bridge`` to
+``u_axi_regs`` crossings; that is the mixed-corner latency of the divided
+``axi_clk`` that 'signoff help closing' warns of, and it is not read
+further. Timed with one corner a session on the route's extraction, P9
+gave the following figures.
+
+=====================================  ==================  ==================
+Figure                                 SS                  FF
+=====================================  ==================  ==================
+Setup, functional                      +10.9 ps            +251.6 ps
+Hold, functional                       met (+1.0 ps)       -17.7 ps
+Hold, test controls at 1               met                 -29.0 ps (SRAM wd_in)
+Core registers' clock, min/mean/max    579 / 658 / 746 ps  359 / 401 / 470 ps
+AXI registers' clock, min/mean/max     685 / 707 / 736 ps  417 / 430 / 449 ps
+SRAM clock pins                        626 to 667 ps       373 to 417 ps
+=====================================  ==================  ==================
+
+The SRAM pins now follow the registers at both corners (P8: 120 ps early
+at SS and 105 ps late at FF). Three classes that the ECO had not covered
+were still there:
+
+- Clock slew at TT (``flow/top/clock_plan.tcl`` at TT): 19 leaves over
+  52 ps, of which 7 over the 60 ps limit. The worst were two AXI leaves
+  whose 4 and 5 address registers stood in one column 131 um tall
+  (88.1 ps), a leaf of 23 spine flags over 97 um (82.2 ps) and a repair
+  buffer of the trunk driving 5 loads over 107 um (76.6 ps).
+- Port skew at SS: the seven ``u_row_port.beat_data[0..6]`` registers at
+  735.4 ps against a port-register mean of 671.9 ps (+63.5 ps against
+  62.5 ps), on a leaf 87.6 um long.
+- Port buffers: 16 inputs met logic with no buffer (``s_axi_araddr``,
+  ``s_axi_awaddr`` and ``s_axi_awvalid``; P8 had 13), since setup repair at
+  global route had removed the floorplan's buffers.
+
+A fourth was found in the extraction: the tree stage names each macro
+pin's net like the buffer that drives it (``clock_pin_*``), and OpenSTA's
+SPEF reader takes a node ``clock_pin_X:8`` on such a net for pin 8 of the
+instance ``clock_pin_X`` (STA-1652 on 17 nets), so those nets lost their
+extracted wires.
+
+The ECO's first session now makes those edits before it repairs hold
+(``flow/top/clock_eco.tcl``, from the plans that ``clock_plan.tcl`` writes
+at TT and SS): 17 nets renamed, the 7 row-port registers moved to
+``clknet_leaf_22_clk_regs`` (667.6 ps, 6 um away), 22 copies of leaf
+drivers placed among the far registers of the slow leaves and fed from the
+drivers' own inputs, which keeps those registers at their depth, and 13
+port buffers (three of the 16 inputs have no load). The tree stage itself
+was not changed, since that would rebuild P9 from its tree.
+
+The FF session then found 1,176 hold endpoints under the 15 ps margin and
+inserted 1,368 buffers (1,345 functional, 23 with the test controls at 1),
+and its detailed route ended with 0 violations after 43 minutes. The SS
+session started at -130.7 ps of setup on 394 endpoints, the cost of those
+buffers at SS. Its slew repair mended 99 slews with 22 cells resized and
+45 buffers, its setup repair reached +9.0 ps with 181 cells resized (56 to
+a larger size, 125 to a faster flavour), and no hold endpoint at SS was
+under the margin.

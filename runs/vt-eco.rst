@@ -295,7 +295,63 @@ The VSS drop grew by 0.008 points at the same spot (39.9 mV at 288.8,
 155.5 um). The ECO moved no wire, so the change comes from the swapped
 cells' power on the workload; the drop was over its 2% limit before.
 
-4 Open points
+4 Closed tile, run V3
+=====================
+
+``make tile-vt`` ran on the closed tile of run T6 (``6_final.odb`` with
+``5_4_eco.spef``) on commit ``23d7169``. The search took 609 s and each check
+about 95 s; round 1 of the checks stepped nothing back. The mix before and
+after is given in the following table, counted over standard cells (fill,
+decaps and taps left out).
+
+======  ================  ================  =================  =================
+Vt      Cells, T6         Cells, V3         Area, T6           Area, V3
+======  ================  ================  =================  =================
+RVT     41,466 (72.8%)    49,319 (86.6%)    4,862.9 um2        5,605.5 um2
+LVT     1,279 (2.2%)      5,040 (8.8%)      133.7 um2          526.5 um2
+SLVT    14,212 (25.0%)    2,598 (4.6%)      1,412.8 um2        277.4 um2
+total   56,957            56,957            6,409.4 um2        6,409.4 um2
+======  ================  ================  =================  =================
+
+``flow/check_vt_mix.py`` gives ``PASS SLVT share 4.56%, at most 35%`` and
+``PASS RVT share 86.59%, at least 30%``. Of 12,427 cells swapped, 7,040
+went from SLVT to RVT, 4,574 from SLVT to LVT and 813 from LVT to RVT;
+11,105 fill cells followed them. Leakage as OpenSTA gives it, with the
+default activity, fell from 0.1171 to 0.0314 mW at TT (-73%), from 0.7582
+to 0.2439 mW at SS (-68%) and from 0.0750 to 0.0204 mW at FF (-73%). The
+worst slack of each session is given in the following table.
+
+======  =====  ======================  ======================
+Corner  Mode   Setup, T6 -> V3 (ps)    Hold, T6 -> V3 (ps)
+======  =====  ======================  ======================
+SS      func   +12.5 -> +13.8          +38.5 -> +38.2
+SS      shift  +7,168.1 (equal)        +38.5 -> +38.2
+TT      func   +365.4 -> +360.5        +23.8 (equal)
+TT      shift  +7,257.5 (equal)        +24.2 -> +23.9
+FF      func   +432.0 (equal)          +13.5 (equal)
+FF      shift  +7,310.3 (equal)        +15.0 (equal)
+======  =====  ======================  ======================
+
+No slew, capacitance or fanout violation exists before or after. Kept at
+their closed flavour: 95 clock tree cells, 17 sequential cells, 49 LVT
+cells on port paths, 2,177 cells whose slack was below a step's cost and
+726 stepped back after a try; 901 more went from SLVT to LVT and were
+stepped back from RVT. ``flow/compare_views.py`` found the ECO's views equal
+to the closed ones, arc by arc, at every corner, with the insertion
+delays and the abstract (``PASS  every arc within 0.01 in SS TT FF,
+abstract equal``), so the top's closure on the tile's views stands.
+
+``make signoff-tile-vt`` (``signoff run signoff/neuron_tile.vt.toml
+--record``, ``-j 4``) ended in **SIGNOFF PASS** with 29 checks passed, and
+``macros``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not
+applicable. ``frozen`` passed 16 of 16 items, ``equiv`` 5 of 5,
+``gatesim`` 18 of 18. Leakage on the sign-off workload at TT is 0.0428 mW
+against T6's 0.1563 mW (-72.6%, goal at most 0.1562 mW) and total power
+2.035 mW against 2.198 mW. Sign-off slack: setup +13.8 ps at SS, hold
++33.8 / +20.4 / +10.8 ps at SS / TT / FF, in both modes, as in T6. Its
+figures are the ``neuron_tile.vt`` rows of ``runs/signoff.csv``.
+
+5 Open points
 =============
 
 - Neither configuration has a row in ``runs/signoff.csv`` yet, so
