@@ -105,9 +105,13 @@ global_route -end_incremental
 # Route and extract
 # ----------------------------------------------------------------------------
 
-# Nets named in a router's violation report lose their wires
-proc clear_violations {report} {
+# Nets named in a router's violation report lose their wires. With a halo
+# (um), so do the nets of every cell that lies within it of a violation's
+# box, except nets of more than 30 pins, so that a violation against a
+# wire that the router keeps each time gets room.
+proc clear_violations {report {halo 0}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set cleared 0
   if {![file exists $report]} {
     return 0
@@ -115,9 +119,39 @@ proc clear_violations {report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  set boxes {}
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $text] {
+    lappend boxes [list [expr {($x1 - $halo) * $dbu}] [expr {($y1 - $halo) * $dbu}] \
+                        [expr {($x2 + $halo) * $dbu}] [expr {($y2 + $halo) * $dbu}]]
+  }
+  set nets {}
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {$halo > 0} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set ibox [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$ibox xMax] < $x1 || [$ibox xMin] > $x2 || [$ibox yMax] < $y1 || [$ibox yMin] > $y2} continue
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [llength [$net getITerms]] <= 30} {
+            lappend nets $net
+          }
+        }
+        break
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -125,6 +159,16 @@ proc clear_violations {report} {
     }
   }
   return $cleared
+}
+
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
 }
 
 # The FF session of P8 ended with 123 violations, 87 of them M2 shorts
@@ -158,18 +202,21 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# Violations left at the end are cleared the same way and routed once more
-if {[clear_violations $::env(REPORT_DIR)/${stage}_drc.rpt] > 0} {
-  detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1
+# Violations left at the end are cleared the same way and routed again.
+# In run P9 the SS session ended its route with 20 shorts and spacing
+# violations that stayed after their own nets were routed once more, so
+# later rounds also free the wires of the cells around each violation.
+set drc_report $::env(REPORT_DIR)/${stage}_drc.rpt
+foreach halo {0 2 4} {
+  set violations [count_violations $drc_report]
+  puts "drc violations before the clean-up round with a ${halo} um halo: $violations"
+  if {$violations == 0} break
+  puts "nets cleared: [clear_violations $drc_report $halo]"
+  detailed_route -output_drc $drc_report -verbose 1
 }
 write_db $::env(ODB_OUT)
 
-set violations 0
-if {[file exists $::env(REPORT_DIR)/${stage}_drc.rpt]} {
-  set handle [open $::env(REPORT_DIR)/${stage}_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
+set violations [count_violations $drc_report]
 puts "drc violations after the ECO: $violations"
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
