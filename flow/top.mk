@@ -132,6 +132,13 @@ top-route: top-cts
 # repaired to 15 ps, above the 4 to 6 ps by which flat timing reads worse.
 TOP_ECO_HOLD_MARGIN := 15
 
+# The SS session's faster flavours and buffers shorten some paths at FF,
+# which it cannot see. A last FF session mends only the endpoints that they
+# brought under 8 ps, still above the flat gap, so that drift inside the
+# first session's margin costs no reroute; with nothing to mend it keeps
+# the database and its extraction.
+TOP_ECO_CHECK_HOLD_MARGIN := 8
+
 # Before the first session, the routed clock leaves are read at TT, where
 # sign-off judges clock slew, and the port registers' clocks at SS, where
 # they spread most (clock_plan.tcl). The FF session makes those edits first.
@@ -157,10 +164,17 @@ top-eco: top-route
 	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
-	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
-	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco.odb \
+	  --outputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef -- \
+	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ff_drc.rpt \
-	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(STAMP) $(TOP)/5_4_eco_check.stamp --log $(TOP)/logs/5_4_eco_check.log \
+	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
+	  env $(TOP_STAGE_ENV) CORNER=FF STAGE=5_4_eco_check ODB_IN=$(TOP)/5_4_eco_ss.odb ODB_OUT=$(TOP)/5_4_eco.odb \
+	  DRC_IN=$(TOP_REPORT)/5_4_eco_ss_drc.rpt \
+	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 
 top-final: top-eco

@@ -348,3 +348,14 @@ buffers at SS. Its slew repair mended 99 slews with 22 cells resized and
 45 buffers, its setup repair reached +9.0 ps with 181 cells resized (56 to
 a larger size, 125 to a faster flavour), and no hold endpoint at SS was
 under the margin.
+
+The SS session's first detailed route stopped on DRT-1231 at
+``u_param_loader.g_applied[23].value[17]/D`` (net ``_05491_``), which the
+stage then routes again as it did in P8. The second attempt ended with 20
+violations (shorts, end-of-line and spacing, scattered over the die), and
+the route of those nets again was still running when the machine was
+replaced; P9's ECO databases went with its build folder, so P9 has no
+sign-off run. The ECO now ends with up to three clean-up rounds, the second
+and third also freeing the wires of the cells within 2 and 4 um of each
+violation (commit ``103a167``), and both levels are built again from an
+empty build folder on that commit (section 12).

@@ -40,10 +40,11 @@ T6     5152e5f    tile    GDS, ECO            +12.5 ps   0             +10.8 ps 
 P8e    5152e5f    top     global route        -44.0 ps   -1,717 ps     -         0         -      on T5's views, stopped   ``closure.rst``
 P8     22df507    top     detailed route,     met        0             -20.5 ps  0         0      35,353 cells, 53.0%      ``closure.rst``
                           ECO stopped
-P9     ea48965    top     global route,       -21.6 ps   -253.6 ps     -         0         -      not finished             ``closure.rst``
-                          routing
+P9     ea48965    top     detailed route,     +10.9 ps   0             -17.7 ps  0         0      ECO cut off in its SS    ``closure.rst``
+       23d7169            ECO                                                                      session
 V1     -          tile    Vt ECO on T5 copy   +15.9 ps   0             +7.0 ps   -         0      4.7% SLVT, 86.4% RVT     ``vt-eco.rst``
 V2     -          top     Vt ECO on P7 copy   -          -             -24.1 ps  -         0      0.9% SLVT, 97.7% RVT     ``vt-eco.rst``
+V3     23d7169    tile    Vt ECO on T6        +13.8 ps   0             +10.8 ps  -         0      4.6% SLVT, 86.6% RVT     ``vt-eco.rst``
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

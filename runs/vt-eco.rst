@@ -354,14 +354,12 @@ figures are the ``neuron_tile.vt`` rows of ``runs/signoff.csv``.
 5 Open points
 =============
 
-- Neither configuration has a row in ``runs/signoff.csv`` yet, so
-  ``record`` fails in both runs and ``levels`` fails at the top until the
-  tile's ECO run passes. A run with ``--record`` (``SIGNOFF_FLAGS``, as
-  ``signoff.mk`` sets it) writes the rows.
-- The figures are from copies of T5 and P7. The closure runs will rebuild
-  both databases, and ``make tile-vt`` and ``make top-vt`` must then run on
-  them. The leakage goals (at most 0.1596 mW and 1.081 mW at TT) sit just
-  under the T5 and P7 figures and must follow the new closed runs.
+- The tile's configuration has its rows in ``runs/signoff.csv`` from run
+  V3, and its leakage goal (at most 0.1562 mW at TT) sits just under T6's
+  figure. The top's ECO has run only on a copy of P7 (run V2): ``make
+  top-vt`` must run on the closed top, its configuration needs its own
+  rows, and its leakage goal (at most 1.081 mW at TT, under P7's figure)
+  must follow the closed top's sign-off run.
 - The top's misses of P7 stay open in its ECO run. The pending list names
   none of them for ``neuron_engine.vt``, and the run printed them as FAIL.
 - The search saves most where slack is wide. In a first tile run, before

@@ -17,7 +17,8 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $::env(SPEF_IN)
 
-set stage 5_4_eco_[string tolower $corner]
+# A session's reports carry its stage name (STAGE, by default from the corner)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_4_eco_[string tolower $corner]"}]
 set block [ord::get_db_block]
 report_stage ${stage}_before
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/${stage}_electrical_before.txt
@@ -174,8 +175,22 @@ proc count_violations {report} {
 # The FF session of P8 ended with 123 violations, 87 of them M2 shorts
 # between new hold-buffer nets and old wires that the router kept. Both
 # sides of every violation left by the session before are routed again.
+set cleared_in 0
 if {[info exists ::env(DRC_IN)]} {
-  puts "nets cleared from the previous session's violations: [clear_violations $::env(DRC_IN)]"
+  set cleared_in [clear_violations $::env(DRC_IN)]
+  puts "nets cleared from the previous session's violations: $cleared_in"
+}
+
+# A session that changed nothing keeps the routed database and its
+# extraction as they are.
+if {$touched == 0 && $cleared_in == 0 && [llength $::eco_nets] == 0} {
+  puts "no cell or wire changed: the routed database and its extraction are kept"
+  write_db $::env(ODB_OUT)
+  file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+  report_stage $stage
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/${stage}_electrical.txt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORT_DIR)/${stage}_hold.txt
+  exit
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
