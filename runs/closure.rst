@@ -359,3 +359,34 @@ sign-off run. The ECO now ends with up to three clean-up rounds, the second
 and third also freeing the wires of the cells within 2 and 4 um of each
 violation (commit ``103a167``), and both levels are built again from an
 empty build folder on that commit (section 12).
+
+12 Runs T7 and P10: both levels from an empty build folder
+----------------------------------------------------------
+
+The machine that held P9 was replaced, and its build folder with it. Both
+levels are built again from an empty build folder on commit ``e7421d8``
+(``make tile-views``, then the top): run T7 for the tile, whose scripts are
+those of T5 and T6, and run P10 for the top, whose scripts are P9's with the
+ECO's clean-up rounds and its last FF session. This machine is a 15-core
+2.0 GHz Xeon, and its stages took the following times (tile, four threads,
+detailed routing on eight).
+
+=====================================  =========  ====================
+Stage                                  Time       Result
+=====================================  =========  ====================
+Synthesis                              147 s      54,425 cells
+Floorplan, pins, scan swap, grid       47 s       -
+Global placement and scan stitch       40 s       -
+Repair and detailed placement          197 s      -
+Clock tree and its repair              860 s      -
+Global route and repair                429 s      +7.5 ps at SS, 63.5%
+Detailed route                         7,827 s    0 violations
+=====================================  =========  ====================
+
+The detailed route took 130 minutes against 43.6 for T5's on the machine
+before, in as many iterations (13,083, 2,273, 1,585, 65, 11, 11, 0
+violations against T5's 13,014, 2,148, 1,564, 21, 2, 2, 0). T5's route
+came from earlier scripts of the floorplan and scan stages, so T7's
+database is not T5's, and the tile is signed off again on T7. On its
+extraction T7 has +12.8 ps of setup at SS and +6.4 ps of hold at FF before
+its ECO (T5: +12.2 and +7.8 ps).
