@@ -14,8 +14,9 @@ of its own. This document gives what the chip needs to place, clock, reset,
 test, supply and time it. Ports and registers are defined in the interface
 document (*Neuron update engine: interface*) and the function in the
 specification (*Neuron update engine: specification*). Figures that come
-from a build name their run: P7 for the top and T5 for the tile, whose
-records are in the run table. The block is not signed off (section 10).
+from a build name their run (P7, P8 and P9 for the top, T5 and T6 for the
+tile), whose records are in the run table. The tile is signed off (run T6);
+the top is not (section 10).
 
 
 1 Block
@@ -218,9 +219,11 @@ them to flops across the die, so they keep their paths with all but 100 ps
 of the cycle inside the block. ``rst_n`` and ``axi_rst_n`` have no budget
 and are bounded as in section 3.
 
-Run P7 misses hold by up to 17.8 ps in the functional mode and 31.5 ps in
-the shift mode on paths from the row and AXI inputs (section 10). These
-misses are counted with the minimum external delay of 0.
+Before its ECO, run P9 missed hold at FF by up to 17.7 ps in the
+functional mode and 29.0 ps with the test controls at 1, on port and SRAM
+data paths (section 10). These misses are counted with the minimum
+external delay of 0. The ECO's FF session repaired them; no sign-off run of
+the top after its ECO confirms that yet.
 
 
 6 Supply and IR drop
@@ -245,12 +248,14 @@ from its bumps to the block's M9 straps, comes on top of them.
 =========  ==========  ===========================  ===========================
 Level      Share       VDD measured                 VSS measured
 =========  ==========  ===========================  ===========================
-top        2%          0.661% (4.63 mV), run P7     5.697% (39.9 mV), run P7
+top        2%          0.855% (5.99 mV), run P8     0.884% (6.19 mV), run P8
 tile       1%          0.147% (1.03 mV), run T5     0.135% (0.94 mV), run T5
 =========  ==========  ===========================  ===========================
 
 The drops are static, at TT (0.70 V) and the sign-off workload's power. The
-shares of the two levels add. The top's VSS drop is open (section 10).
+shares of the two levels add. Run P7's VSS drop of 5.7% came from two spine
+rails with no via to any strap, fixed in P8's grid. The tile's figures are
+those of run T5, whose grid T6 keeps.
 
 
 7 Power
@@ -358,30 +363,26 @@ of open items under the key given. Each can change a figure above.
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-neuron_engine:slack       Setup misses by 10.6 ps at SS on one tile-to-spine path,
-                          and hold by up to 17.8 ps (func, FF) and 31.5 ps (shift,
-                          SS) on paths from the row and AXI ports. No ECO has been
-                          run on the top yet (run P7).
-neuron_engine:electrical  54 slew failures and one capacitance failure on long
-                          buffered nets (run P7).
-neuron_engine:clocks      Clock slew at TT of up to 66.7 ps against 60 ps on 18
-                          AXI staging registers (run P7).
-neuron_engine:ir          VSS drops 5.7% against the top's 2% at one spot in the
-                          spine west of the tiles (run P7).
-neuron_engine:gatesim     The gate simulation of the top stops on the lane's
-                          schedule assertion before the core reset has reached the
-                          lane.
-flat_timing               Timed flat, both levels miss setup by 29.8 ps at SS and
-                          hold by 15.5 ps at FF (run P7 on T5).
-spine_registers           14 of the 232 mid-spine registers lie outside the spine
-                          region (run P7).
-register_block_edge       The AXI register block does not lie along the south
-                          edge.
-tile_cells                Synthesis gives 54,425 cells a tile and 27,355 in the
-                          top, against the plan's 22,000 and 16,000.
-bench_seconds             The nine bench runs take 49 to 51 s against the 40 s
+neuron_engine:slack       Before its ECO, run P9 met setup at SS (+10.9 ps) and
+                          missed hold at FF by 17.7 ps (func) and 29.0 ps (test
+                          controls at 1). Its ECO repaired hold at FF and setup at
+                          SS (+9.0 ps) but was cut off in its SS session's route;
+                          the top is being built again (run P10).
+neuron_engine:electrical  99 nets over 80% of the slew limit at SS before the
+                          ECO's SS session, which mended them (run P9); not
+                          confirmed by a sign-off run.
+neuron_engine:clocks      Clock slew at TT of up to 88.1 ps against 60 ps on 7
+                          leaves, and port skew of 63.5 ps against 62.5 ps on
+                          seven row-port registers, before the ECO that mends
+                          both (run P9).
+flat_timing               Not run on P8 or P9. Run P7 on T5 missed setup by 29.8
+                          ps at SS and hold by 15.5 ps at FF; the tile's output
+                          drivers and views were fixed in T6.
+bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
                           that the sign-off advises.
-scan_top_tiles            The top's shift simulation runs a stand-in of each
-                          tile's two chains.
-mutant_survivors          Six of the tile's mutants survive (run T5).
+mutant_survivors          Five of the tile's and two of the top's mutants
+                          survive; six are equivalent over every input the
+                          exp/log unit can receive, and one changes results only
+                          at record spacings that the lane's schedule never
+                          allows.
 ========================  ========================================================

@@ -9,17 +9,20 @@ generator, sit in eight hardened `neuron_tile` partitions. The top,
 sequencer, the spike port and the AXI4-Lite register block. It is built on the
 ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![Routed tile, M2 to M6](runs/img/neuron_tile_gds.png)
+![The top's layout, run P7: eight tiles in two rows of four, the SRAMs and the spine between them](runs/img/neuron_engine_gds.png)
 
 ## Targets and results
 
-The figures come from the runs named in the last column, whose records and
-table are in `runs/`: run T6 of the tile (its ECO stage at commit `5152e5f`,
-views at `22df507`, signed off on the tree of commit `a3f09d3`) and run P8
-of the top (stages of `5152e5f` to `22df507` up to detailed routing, timed
-by sign-off's physical checks before its ECO). The RTL is frozen at commit
-`ed92c62`. The design is **not signed off**: the tile is, the top is not
-(see the next section).
+The design is **not signed off**: the tile is, the top is not (see the next
+section). The figures come from the runs named in the last column, whose
+records and table are in `runs/`: run T6 of the tile (its ECO stage at
+commit `5152e5f`, views at `22df507`, signed off on the tree of commit
+`a3f09d3`), run V3 of the tile's Vt ECO (commit `23d7169`, signed off), and
+run P9 of the top (tree of commit `ea48965`, timed one corner a session on
+the route's extraction before its ECO; P9 has no sign-off run, since its ECO
+databases went with the machine that built them). P8's figures (stages of
+`5152e5f` to `22df507`) are sign-off's physical checks. The RTL is frozen
+at commit `ed92c62`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,12 +31,14 @@ by sign-off's physical checks before its ECO). The RTL is frozen at commit
 | Tile setup, SS, 1.25 ns | met | +12.5 ps (signoff) | T6 |
 | Tile hold, SS / TT / FF | met | +33.8 / +20.4 / +10.8 ps (signoff) | T6 |
 | Tile DRC, LVS, IR, equivalence | clean | passed (signoff); IR 0.15% against 1% | T6 |
-| Top setup, SS | met | +14.5 ps, met in both modes at every corner, before the ECO | P8 |
-| Top hold | met | -20.5 ps functional (FF, 114 endpoints), -56.0 ps shift (SS) | P8 |
-| Top slew and capacitance | within the Liberty limits | 29 slews over 320 ps at SS (worst 419 ps), no capacitance miss | P8 |
-| Top clock slew at TT | at most 60 ps | 88.0 ps on 25 AXI register pins | P8 |
+| Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.6% SLVT, 86.6% RVT; leakage at TT 0.0428 mW against 0.1563 mW; SIGNOFF PASS | V3 |
+| Top setup, SS | met | +10.9 ps before the ECO; +9.0 ps in the ECO's SS session before its route | P9 |
+| Top hold, FF | met | -17.7 ps functional, -29.0 ps with the test controls at 1, before the ECO; the ECO's FF session repaired it (1,368 buffers) | P9 |
+| Top slew and capacitance | within the Liberty limits | 99 nets over 80% of the slew limit at SS before the ECO's SS session, which mended them; not confirmed by a sign-off run | P9 |
+| Top clock slew at TT | at most 60 ps | 88.1 ps on 7 leaves before the ECO | P9 |
+| Top port skew at SS | at most 62.5 ps | 63.5 ps on seven row-port registers before the ECO | P9 |
 | Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
-| Top DRC, LVS, equivalence | clean | passed (signoff), 0 routing violations in P8 | P7, P8 |
+| Top DRC, LVS, equivalence | clean | passed (signoff) in P7 and P8; 0 routing violations in P9 before its ECO | P7, P8, P9 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T6 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.4% SLVT, 83.2% RVT | P8 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,957 routed | T6 |
@@ -61,44 +66,43 @@ both levels (frozen at `ed92c62`), the self-checking testbench with nine
 runs, an exhaustive check of the exp/log unit against the model, the
 constraints of both modes and levels, the flow of both levels from synthesis
 to GDS with scan stitching, clock trees, routing, fill and ECO stages, the
-hand-off views (`make handoff`) with the integrator's check, and power by
-group (`runs/power.rst`).
+Vt ECO stages of both levels, the hand-off views (`make handoff`) with the
+integrator's check, and power by group (`runs/power.rst`).
 
-The tile (run T6) is signed off: `signoff run signoff/neuron_tile.toml` ends
-in SIGNOFF PASS with 27 checks passed, both modes timed at SS, TT and FF
-(+12.5 ps setup at SS, +10.8 ps hold at FF), DRC, LVS, IR, equivalence, the
-RTL check, gate simulation, coverage and mutants. Its figures are in
-`runs/signoff.csv`.
+The tile is signed off: on run T6 `signoff run signoff/neuron_tile.toml`
+ended in SIGNOFF PASS with 27 checks passed (both modes at SS, TT and FF,
+DRC, LVS, IR, equivalence, the RTL check, gate simulation, coverage and
+mutants), and on its Vt ECO (run V3) `signoff run
+signoff/neuron_tile.vt.toml` ended in SIGNOFF PASS with 29 checks passed.
+Their figures are in `runs/signoff.csv`.
 
-The top is not signed off. Run P8 closed setup (+14.5 ps at SS), IR drop
-(VSS from 5.7% to 0.88%, since two spine rails had no via to any strap), the
-spine region and most of the slews, but hold, clock slew, port skew and 29
-slews remain, and its ECO stage did not finish (`runs/closure.rst`). Open, each with its figure in `signoff/pending`:
+The top is not signed off. Run P9 (P8's placement with a tree that hangs
+each SRAM's clock pin beside a buffer) routed with no violation and met
+setup, and its ECO (`runs/closure.rst`, section 11) planned the clock edits
+from the routed leaves, repaired hold at FF with 0 routing violations and
+setup at SS to +9.0 ps. The machine was replaced while the ECO's SS session
+routed, and the build folder went with it, so both levels are being built
+again from an empty build folder (runs T7 and P10, section 12 of that
+record). Open, each with its figure in `signoff/pending`:
 
-- Top hold and the tree: the SRAMs' clock pins hung on long wires from their
-  taps in P8, so they were clocked 120 ps early at SS and 105 ps late at FF,
-  and hold repair at FF cost up to 154 ps of setup at SS. The tree now puts
-  each macro's driver halfway to its pin and a buffer beside it (run P9,
-  started and not finished).
-- Top electrical and clocks: 29 slews at SS, 13 AXI address inputs without a
-  port buffer, clock slew of 88.0 ps at TT on the AXI registers and port
-  skew of 92.4 ps on nine row-port registers (P8).
-- Top gate simulation: the lane's schedule assertion is live before the
-  core reset reaches a tile simulated from a random start. Every hold-off
-  that passes sign-off's design check changes the tile's synthesized netlist
-  (`runs/closure.rst`, section 6), so it waits for the next full rebuild.
-- Flat timing has not been run on P8.
-- The nine bench runs take 58 to 62 s under load against the 40 s that
-  `signoff` advises.
+- Top timing, electrical checks and clocks: P9's figures above, not yet
+  confirmed by a sign-off run of the top after its ECO.
+- Top gate simulation: sign-off's gate simulation of the top passed 18 of
+  18 runs on P8 once the bench held assertions off until the first core
+  reset was released (`runs/closure.rst`, section 6); it has not run on a
+  final top database. The weakness stays that a lane's schedule assertion
+  is live from a random start until reset, in the RTL, and only the bench
+  holds it off.
+- Flat timing has not been run on P8 or P9.
+- The nine bench runs take 58 to 78 s against the 40 s that `signoff`
+  advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
   exhaustive exp/log check and one changes results only at record spacings
   that the schedule never allows (`runs/mutants.rst`).
-- The Vt-mix ECO stages (`make tile-vt`, `make top-vt`, each with its own
-  sign-off configuration and a `[frozen]` table) were run only on copies of
-  T5 and P7 (runs V1 and V2, `runs/vt-eco.rst`): the tile's leakage fell by
-  72.5% at 4.7% SLVT with no new violation, and its sign-off failed only
-  `record`. They must run again on the closed databases, and the leakage
-  goals in `signoff/*.vt.toml` follow those runs. No release was made.
+- The top's Vt ECO (`make top-vt`) has run only on a copy of P7 (run V2,
+  `runs/vt-eco.rst`); it must run on the closed top, and the leakage goal
+  in `signoff/neuron_engine.vt.toml` must follow that run. No release was
+  made.
 
 ## RTL freeze and outlines
 
