@@ -390,3 +390,14 @@ came from earlier scripts of the floorplan and scan stages, so T7's
 database is not T5's, and the tile is signed off again on T7. On its
 extraction T7 has +12.8 ps of setup at SS and +6.4 ps of hold at FF before
 its ECO (T5: +12.2 and +7.8 ps).
+
+T7's ECO stage, with T6's script, added the 22 input and 67 output port
+buffers, 12 buffers and one resized cell for 7 slews, and 501 hold buffers
+for 470 endpoints under the 15 ps margin, and routed 552 nets again (T6:
+485 hold buffers for 458 endpoints, 537 nets). Its detailed route went from
+2,285 violations to 0 in seven iterations; the stage took 101 minutes
+(T6's route 47). On the ECO's extraction, in the stage's session with both
+corners, setup is +16.8 ps at SS and hold +36.9 ps at SS and +14.0 ps at FF,
+with 56,968 cells (T6: 56,957) at 64.0% of the core, 25.0% SLVT and 72.8%
+RVT. Fill, GDS and the three views, one corner a session, followed
+(insertion delay 290.2 ps at SS, against T6's 288.8 ps).
