@@ -401,3 +401,40 @@ corners, setup is +16.8 ps at SS and hold +36.9 ps at SS and +14.0 ps at FF,
 with 56,968 cells (T6: 56,957) at 64.0% of the core, 25.0% SLVT and 72.8%
 RVT. Fill, GDS and the three views, one corner a session, followed
 (insertion delay 290.2 ps at SS, against T6's 288.8 ps).
+
+P10, the top on T7's views, took 8 minutes for its floorplan and grid, 10
+for global placement, 2 for detailed placement and 13 for its placement
+timing repair (-3.7 ps at SS on 2 endpoints after it), 7 for the tree and
+4 for its hold stage, and 8.5 for global routing with repair, which ended
+with no overflow and +20.6 ps of setup at SS (P9: -21.6 ps), 34,336 cells
+of its own at 53.2% of the core and 6.6% SLVT. Its detailed route had
+started when this record was written; the record goes on with it.
+
+``make signoff-tile`` (``signoff run signoff/neuron_tile.toml --record``,
+``-j 6``, beside P10's stages) ended on T7::
+
+    SIGNOFF PASS neuron_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+It took 58 minutes, with the mutant check the last to end. Its figures replace T6's in the
+``neuron_tile`` rows of ``runs/signoff.csv`` (slack in ps, both modes alike
+in hold).
+
+================================  ==========  ==========
+Quantity                          T6          T7
+================================  ==========  ==========
+Setup, func, SS                   +12.5       +16.8
+Hold, SS                          +33.8       +36.9
+Hold, TT                          +20.4       +20.6
+Hold, FF                          +10.8       +11.4
+Cell area                         6,409.4     6,410.1 um2
+Power on the top's workload       2.198 mW    2.198 mW
+Leakage at TT                     0.1563 mW   0.1566 mW
+Coverage, lines and branches      98.5/97.1%  98.5/97.1%
+Mutants caught                    26/30,      26/30,
+                                  19/20       19/20
+================================  ==========  ==========
+
+FF hold keeps 5.4 ps above the flat gap of 6 ps. The Vt ECO's leakage goal
+(at most 0.1562 mW at TT) stays under T7's figure, so it holds for the
+ECO on T7, which has not run yet.

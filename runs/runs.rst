@@ -45,7 +45,10 @@ P9     ea48965    top     detailed route,     +10.9 ps   0             -17.7 ps 
 V1     -          tile    Vt ECO on T5 copy   +15.9 ps   0             +7.0 ps   -         0      4.7% SLVT, 86.4% RVT     ``vt-eco.rst``
 V2     -          top     Vt ECO on P7 copy   -          -             -24.1 ps  -         0      0.9% SLVT, 97.7% RVT     ``vt-eco.rst``
 V3     23d7169    tile    Vt ECO on T6        +13.8 ps   0             +10.8 ps  -         0      4.6% SLVT, 86.6% RVT     ``vt-eco.rst``
-T7     e7421d8    tile    GDS, ECO, views     +16.8 ps   0             +14.0 ps  0         0      56,968 cells, 64.0%      ``closure.rst``
+T7     e7421d8    tile    GDS, ECO, views,    +16.8 ps   0             +11.4 ps  0         0      56,968 cells, 64.0%      ``closure.rst``
+                          signoff PASS
+P10    e7421d8    top     global route        +20.6 ps   0             -         0         -      34,336 cells, 53.2%;     ``closure.rst``
+                                                                                                   routing
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -15,9 +15,10 @@ ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The design is **not signed off**: the tile is, the top is not (see the next
 section). The figures come from the runs named in the last column, whose
-records and table are in `runs/`: run T6 of the tile (its ECO stage at
-commit `5152e5f`, views at `22df507`, signed off on the tree of commit
-`a3f09d3`), run V3 of the tile's Vt ECO (commit `23d7169`, signed off), and
+records and table are in `runs/`: run T7 of the tile (built from an empty
+build folder on commit `e7421d8` and signed off on it; T6 before it had the
+same scripts), run V3 of the tile's Vt ECO on T6 (commit `23d7169`, signed
+off), and
 run P9 of the top (tree of commit `ea48965`, timed one corner a session on
 the route's extraction before its ECO; P9 has no sign-off run, since its ECO
 databases went with the machine that built them). P8's figures (stages of
@@ -28,9 +29,9 @@ at commit `ed92c62`.
 |---|---|---|---|
 | Throughput | 16 updates in 20 cycles | `cycles_per_round` 20 | bench `+test=workload` |
 | Latency, read to spike | at most 40 cycles | 38 on every lane, type and set | bench `+test=workload` |
-| Tile setup, SS, 1.25 ns | met | +12.5 ps (signoff) | T6 |
-| Tile hold, SS / TT / FF | met | +33.8 / +20.4 / +10.8 ps (signoff) | T6 |
-| Tile DRC, LVS, IR, equivalence | clean | passed (signoff); IR 0.15% against 1% | T6 |
+| Tile setup, SS, 1.25 ns | met | +16.8 ps (signoff) | T7 |
+| Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
+| Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.6% SLVT, 86.6% RVT; leakage at TT 0.0428 mW against 0.1563 mW; SIGNOFF PASS | V3 |
 | Top setup, SS | met | +10.9 ps before the ECO; +9.0 ps in the ECO's SS session before its route | P9 |
 | Top hold, FF | met | -17.7 ps functional, -29.0 ps with the test controls at 1, before the ECO; the ECO's FF session repaired it (1,368 buffers) | P9 |
@@ -39,20 +40,20 @@ at commit `ed92c62`.
 | Top port skew at SS | at most 62.5 ps | 63.5 ps on seven row-port registers before the ECO | P9 |
 | Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
 | Top DRC, LVS, equivalence | clean | passed (signoff) in P7 and P8; 0 routing violations in P9 before its ECO | P7, P8, P9 |
-| Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T6 |
+| Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T7 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.4% SLVT, 83.2% RVT | P8 |
-| Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,957 routed | T6 |
+| Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,968 routed | T7 |
 | Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 35,353 routed | P8 |
-| Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T6 |
+| Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T7 |
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.0% routed | P8 |
 | Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P8 |
 | Spine registers | in the spine region | 232 of 232 | P8 |
-| Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes | T6 |
+| Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes | T6 (not yet run on T7) |
 | Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with the tiles' own gates; shift passes (on P7 and T5) | P7 |
 | Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
-| Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T6 |
+| Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T7 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI |
-| Mutants caught, tile | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | T6 |
+| Mutants caught, tile | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | T7 |
 
 Timing is with 5% derate early and late, 40 ps setup and 10 ps hold
 uncertainty. The SRAMs have a typical view only, so every slow-corner
@@ -69,12 +70,13 @@ to GDS with scan stitching, clock trees, routing, fill and ECO stages, the
 Vt ECO stages of both levels, the hand-off views (`make handoff`) with the
 integrator's check, and power by group (`runs/power.rst`).
 
-The tile is signed off: on run T6 `signoff run signoff/neuron_tile.toml`
-ended in SIGNOFF PASS with 27 checks passed (both modes at SS, TT and FF,
-DRC, LVS, IR, equivalence, the RTL check, gate simulation, coverage and
-mutants), and on its Vt ECO (run V3) `signoff run
-signoff/neuron_tile.vt.toml` ended in SIGNOFF PASS with 29 checks passed.
-Their figures are in `runs/signoff.csv`.
+The tile is signed off: on run T7, built from an empty build folder,
+`signoff run signoff/neuron_tile.toml --record` ended in SIGNOFF PASS with
+27 checks passed (both modes at SS, TT and FF, DRC, LVS, IR, equivalence,
+the RTL check, gate simulation, coverage and mutants), as it had on T6, and
+on T6's Vt ECO (run V3) `signoff run signoff/neuron_tile.vt.toml` ended in
+SIGNOFF PASS with 29 checks passed. Their figures are in
+`runs/signoff.csv`; the Vt ECO has not yet run on T7.
 
 The top is not signed off. Run P9 (P8's placement with a tree that hangs
 each SRAM's clock pin beside a buffer) routed with no violation and met
@@ -82,8 +84,15 @@ setup, and its ECO (`runs/closure.rst`, section 11) planned the clock edits
 from the routed leaves, repaired hold at FF with 0 routing violations and
 setup at SS to +9.0 ps. The machine was replaced while the ECO's SS session
 routed, and the build folder went with it, so both levels are being built
-again from an empty build folder (runs T7 and P10, section 12 of that
-record). Open, each with its figure in `signoff/pending`:
+again from an empty build folder on commit `e7421d8` (runs T7 and P10,
+section 12 of that record). T7, the tile with T6's scripts, reached GDS and
+its views with 0 routing violations and signed off (above);
+P10, the top on T7's views, reached global route with no overflow and
++20.6 ps of setup at SS, and was in detailed routing when this was written. On
+this machine (15 cores at 2.0 GHz) the tile's detailed route took 130
+minutes and its ECO 101, about three times the earlier machine's, so the
+top's chain and both levels' sign-off runs go on in the next build.
+Open, each with its figure in `signoff/pending`:
 
 - Top timing, electrical checks and clocks: P9's figures above, not yet
   confirmed by a sign-off run of the top after its ECO.
