@@ -70,11 +70,26 @@ foreach line $lines {
   incr moved
 }
 
+# Leaf drivers that take a faster flavour keep their place; eco.tcl routes
+# their nets again, as it does for every resized cell.
+set swapped 0
+foreach line $lines {
+  if {[lindex $line 0] ne "swap"} continue
+  lassign $line -> inst_name master_name
+  set inst [$block findInst $inst_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "clock plan: cannot swap $inst_name to $master_name"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+
 set copies 0
 set index 0
 foreach line $lines {
   set kind [lindex $line 0]
-  if {$kind eq "move"} continue
+  if {$kind in {move swap}} continue
   if {$kind ne "split"} {
     error "clock plan: unknown line '$line'"
   }
@@ -115,7 +130,7 @@ foreach line $lines {
   incr copies
   incr index
 }
-puts "clock plan: $moved clock pins moved, $copies leaf driver copies"
+puts "clock plan: $moved clock pins moved, $swapped leaf drivers swapped, $copies leaf driver copies"
 
 # ----------------------------------------------------------------------------
 # Input port buffers

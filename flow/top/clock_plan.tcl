@@ -8,6 +8,7 @@
 #   split NET MASTER X Y PIN...   a copy of NET's driver at (X, Y) um, fed
 #                                 like it, takes PIN... off NET
 #   move PIN NET                  the register's clock pin goes to NET
+#   swap INST MASTER              a leaf driver takes a faster flavour
 #
 # At TT, where sign-off judges clock slew (60 ps), a leaf whose registers
 # see more than SLEW_LIMIT is split along its long side. Run P9 had leaves
@@ -239,6 +240,7 @@ if {$corner eq "SS"} {
     dict lappend leaves [$net getName] [get_property [sta_pin $term] arrival_max_rise]
   }
 
+  set late_leaves [dict create]
   foreach clock {clk axi_clk} {
     set entries {}
     dict for {name port} $port_registers {
@@ -278,12 +280,58 @@ if {$corner eq "SS"} {
       }
       set pin [[$term getInst] getName]/[[$term getMTerm] getName]
       if {$best eq "" || $best_cost > 60.0} {
-        puts $plan [format "# %s at %.1f ps (%+.1f): no leaf of its gate near the mean within 60 um, left" $pin $arrival [expr {$arrival - $mean}]]
+        puts $plan [format "# %s at %.1f ps (%+.1f): no leaf of its gate near the mean within 60 um" $pin $arrival [expr {$arrival - $mean}]]
+        dict lappend late_leaves $clock [$net getName]
         continue
       }
       puts $plan [format "# %s at %.1f ps (%+.1f), to %s (%.1f ps) %.1f um away" $pin $arrival \
         [expr {$arrival - $mean}] $best $best_average $best_cost]
       puts $plan "move [list $pin] [list $best]"
+    }
+  }
+
+  # A late register with no leaf of its gate near the mean keeps its leaf,
+  # whose driver takes a faster flavour of the same footprint, so that no
+  # cell moves. In run P10 the leaf of u_row_port.beat_data[0..2] hung
+  # below three wire buffers, 62.9 ps after the mean. Each flavour is timed
+  # here on the routed wires, the first that brings the leaf's registers
+  # within SKEW_LIMIT of the mean is kept, and the mean is taken again.
+  dict for {clock names} $late_leaves {
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF\S+_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+        puts $plan "# $name: driver $master has no faster flavour, left"
+        continue
+      }
+      set cell [get_cells [get_full_name [get_cells [$inst getName]]]]
+      set chosen ""
+      foreach faster [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end] {
+        replace_cell $cell [get_lib_cells $stem$faster]
+        set entries {}
+        dict for {register port} $port_registers {
+          set term [[$block findInst $register] findITerm CLK]
+          if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+          set pin [sta_pin $term]
+          if {[get_full_name [get_property $pin clocks]] ne $clock} continue
+          lappend entries [list [$term getNet] [get_property $pin arrival_max_rise]]
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
+        set worst -1e18
+        foreach entry $entries {
+          if {[lindex $entry 0] eq $net} {
+            set worst [expr {max($worst, [lindex $entry 1] - $mean)}]
+          }
+        }
+        puts $plan [format "# %s: driver as %s%s, its port registers %+.1f ps from the mean %.1f ps" \
+          $name $stem $faster $worst $mean]
+        set chosen $stem$faster
+        if {$worst <= $skew_limit} break
+      }
+      puts $plan "swap [list [$inst getName]] $chosen"
     }
   }
 }
