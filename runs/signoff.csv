@@ -39,15 +39,15 @@ neuron_tile.vt,bench_latency_cycles,38
 neuron_tile.vt,bench_power_end_ns,38989.7
 neuron_tile.vt,bench_power_start_ns,23782.2
 neuron_tile.vt,bench_step_overhead_cycles,37
-neuron_tile.vt,cell_area_um2,6409.4
+neuron_tile.vt,cell_area_um2,6410.11
 neuron_tile.vt,core_area_um2,10088.9
 neuron_tile.vt,die_area_um2,10982.8
 neuron_tile.vt,excepted_endpoints,0
 neuron_tile.vt,exceptions,4
-neuron_tile.vt,hold_slack_ns,0.010829
+neuron_tile.vt,hold_slack_ns,0.011351
 neuron_tile.vt,period_ns,1.25
-neuron_tile.vt,power_mw,2.03501
-neuron_tile.vt,setup_slack_ns,0.01378
+neuron_tile.vt,power_mw,2.03306
+neuron_tile.vt,setup_slack_ns,0.018068
 neuron_tile.vt,synth_cells,54425
 neuron_tile.vt,timed_endpoints,12370
-neuron_tile.vt,wire_length_um,288149
+neuron_tile.vt,wire_length_um,288110

@@ -3,9 +3,9 @@
    vt-eco.rst : Vt-swap ECO of the closed tile and top
    ============================================================================
 
-===============================================
-Runs V1 and V2: Vt-swap ECO of the tile and top
-===============================================
+================================================
+Runs V1 to V4: Vt-swap ECO of the tile and top
+================================================
 
 Both levels met the product's Vt mix when closed, so the ECO moves cells to
 a slower, lower-leakage flavour wherever their paths keep margin, and
@@ -13,7 +13,8 @@ proves that nothing else changed. Run V1 is the tile and run V2 the top.
 Their figures come from copies of the closed databases of run T5
 (``6_final.odb`` with ``5_4_eco.spef``) and run P7 (``6_final.odb`` with
 ``5_3_route.spef``), taken before the closure runs rebuilt them, so the
-closure's own databases will give the final figures.
+closure's own databases will give the final figures. Runs V3 and V4 are the
+tile's ECO on its closed databases of runs T6 and T7 (sections 4 and 5).
 
 1 Method
 ========
@@ -351,11 +352,84 @@ against T6's 0.1563 mW (-72.6%, goal at most 0.1562 mW) and total power
 +33.8 / +20.4 / +10.8 ps at SS / TT / FF, in both modes, as in T6. Its
 figures are the ``neuron_tile.vt`` rows of ``runs/signoff.csv``.
 
-5 Open points
+5 Tile T7, run V4
+=================
+
+``make tile-vt`` ran again on the closed tile of run T7 (``6_final.odb``
+with ``5_4_eco.spef``, built from an empty build folder on commit
+``e7421d8``), with the scripts of V3, on commit ``521c9c6``. The search took
+482 s and each check 89 to 116 s, beside the top's detailed route; round 1
+of the checks stepped nothing back. The mix before and after, counted over
+standard cells (fill, decaps and taps left out), is given in the following
+table (``build/neuron_tile/vt/mix.txt``).
+
+======  ================  ================  =================  =================
+Vt      Cells, T7         Cells, V4         Area, T7           Area, V4
+======  ================  ================  =================  =================
+RVT     41,449 (72.8%)    49,496 (86.9%)    4,860.2 um2        5,621.4 um2
+LVT     1,276 (2.2%)      4,960 (8.7%)      133.5 um2          520.9 um2
+SLVT    14,244 (25.0%)    2,513 (4.4%)      1,416.5 um2        267.9 um2
+total   56,969            56,969            6,410.1 um2        6,410.1 um2
+======  ================  ================  =================  =================
+
+Of 12,550 cells swapped, 7,228 went from SLVT to RVT, 4,503 from SLVT to
+LVT (925 of them stepped back from RVT) and 819 from LVT to RVT; 11,203
+fill cells followed them. Leakage as OpenSTA gives it, with the default
+activity, fell from 0.1173 to 0.0307 mW at TT (-74%), from 0.7597 to
+0.2397 mW at SS (-68%) and from 0.0752 to 0.0200 mW at FF (-73%). The worst
+slack of each session is given in the following table
+(``build/neuron_tile/vt/figures.txt``).
+
+======  =====  ======================  ======================
+Corner  Mode   Setup, T7 -> V4 (ps)    Hold, T7 -> V4 (ps)
+======  =====  ======================  ======================
+SS      func   +16.8 -> +18.1          +36.9 (equal)
+SS      shift  +7,161.4 (equal)        +37.8 -> +37.6
+TT      func   +361.4 -> +354.1        +23.4 -> +23.2
+TT      shift  +7,257.4 (equal)        +23.4 -> +23.2
+FF      func   +427.2 (equal)          +14.2 (equal)
+FF      shift  +7,310.6 (equal)        +15.0 (equal)
+======  =====  ======================  ======================
+
+No slew, capacitance or fanout violation exists before or after. The cells
+that keep their closed flavour are given in the following table, with the
+reason (``build/neuron_tile/vt/reasons.txt``).
+
+============================================  =======  =======
+Reason                                         SLVT     LVT
+============================================  =======  =======
+clock tree (buffers and clock gates)           49       46
+sequential (their clock pins set the tree)     19       0
+on a port path or loading one                  0        49
+slack below the cost of a step                 1,771    290
+stepped back after a try                       674      72
+============================================  =======  =======
+
+``flow/compare_views.py`` found the ECO's views equal to the closed ones,
+arc by arc, at every corner, with the insertion delays and the abstract
+(``PASS  every arc within 0.01 in SS TT FF, abstract equal``), so the top
+(run P10, on T7's closed views) stands on them.
+
+``make signoff-tile-vt VT_SIGNOFF_ARGS="-j 4"`` (``signoff run
+signoff/neuron_tile.vt.toml --record``) ended in **SIGNOFF PASS** with 29
+checks passed after 81 minutes beside the top's stages, and ``macros``,
+``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable::
+
+    SIGNOFF PASS neuron_tile.vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+``frozen`` passed 16 of 16 items (12,550 cells resized, 0 added, removed
+or moved, 0 nets rerouted), ``equiv`` 5 of 5 and ``gatesim`` 18 of 18.
+Leakage on the sign-off workload at TT is 0.0421 mW against T7's 0.1566 mW
+(-73.1%, goal at most 0.1562 mW), and total power 2.033 mW against
+2.198 mW. Sign-off slack: setup +18.1 ps at SS, hold +36.9 / +20.6 /
++11.4 ps at SS / TT / FF in both modes, as in T7. Its figures replace V3's
+in the ``neuron_tile.vt`` rows of ``runs/signoff.csv``.
+
+6 Open points
 =============
 
 - The tile's configuration has its rows in ``runs/signoff.csv`` from run
-  V3, and its leakage goal (at most 0.1562 mW at TT) sits just under T6's
+  V4, and its leakage goal (at most 0.1562 mW at TT) sits just under T7's
   figure. The top's ECO has run only on a copy of P7 (run V2): ``make
   top-vt`` must run on the closed top, its configuration needs its own
   rows, and its leakage goal (at most 1.081 mW at TT, under P7's figure)

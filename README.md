@@ -17,7 +17,7 @@ The design is **not signed off**: the tile is, the top is not (see the next
 section). The figures come from the runs named in the last column, whose
 records and table are in `runs/`: run T7 of the tile (built from an empty
 build folder on commit `e7421d8` and signed off on it; T6 before it had the
-same scripts), run V3 of the tile's Vt ECO on T6 (commit `23d7169`, signed
+same scripts), run V4 of the tile's Vt ECO on T7 (commit `521c9c6`, signed
 off), and
 run P9 of the top (tree of commit `ea48965`, timed one corner a session on
 the route's extraction before its ECO; P9 has no sign-off run, since its ECO
@@ -32,7 +32,7 @@ at commit `ed92c62`.
 | Tile setup, SS, 1.25 ns | met | +16.8 ps (signoff) | T7 |
 | Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
-| Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.6% SLVT, 86.6% RVT; leakage at TT 0.0428 mW against 0.1563 mW; SIGNOFF PASS | V3 |
+| Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
 | Top setup, SS | met | +10.9 ps before the ECO; +9.0 ps in the ECO's SS session before its route | P9 |
 | Top hold, FF | met | -17.7 ps functional, -29.0 ps with the test controls at 1, before the ECO; the ECO's FF session repaired it (1,368 buffers) | P9 |
 | Top slew and capacitance | within the Liberty limits | 99 nets over 80% of the slew limit at SS before the ECO's SS session, which mended them; not confirmed by a sign-off run | P9 |
@@ -48,7 +48,7 @@ at commit `ed92c62`.
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.0% routed | P8 |
 | Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P8 |
 | Spine registers | in the spine region | 232 of 232 | P8 |
-| Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes | T6 (not yet run on T7) |
+| Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes (1,640 cycles) | T7 |
 | Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with the tiles' own gates; shift passes (on P7 and T5) | P7 |
 | Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
 | Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T7 |
@@ -74,9 +74,9 @@ The tile is signed off: on run T7, built from an empty build folder,
 `signoff run signoff/neuron_tile.toml --record` ended in SIGNOFF PASS with
 27 checks passed (both modes at SS, TT and FF, DRC, LVS, IR, equivalence,
 the RTL check, gate simulation, coverage and mutants), as it had on T6, and
-on T6's Vt ECO (run V3) `signoff run signoff/neuron_tile.vt.toml` ended in
-SIGNOFF PASS with 29 checks passed. Their figures are in
-`runs/signoff.csv`; the Vt ECO has not yet run on T7.
+on T7's Vt ECO (run V4) `signoff run signoff/neuron_tile.vt.toml --record`
+ended in SIGNOFF PASS with 29 checks passed, as it had on T6's (run V3).
+Their figures are in `runs/signoff.csv`.
 
 The top is not signed off. Run P9 (P8's placement with a tree that hangs
 each SRAM's clock pin beside a buffer) routed with no violation and met
