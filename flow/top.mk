@@ -17,7 +17,7 @@ TOP_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 TOP_ENV := MACRO_LEF="$(TOP_MACRO_LEF)" MACRO_LIBERTY="$(TOP_MACRO_LIB)" \
            TOP_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_REPORT)
 
-.PHONY: top top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-check top-image floorplan-check
+.PHONY: top top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-check top-corner-check top-image floorplan-check
 
 top: top-place
 
@@ -193,6 +193,16 @@ top-final: top-eco
 # ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
+
+# One corner of a routed database on its extraction, both modes, for the
+# run records: make top-corner-check CHECK_STAGE=5_3_route CHECK_CORNER=FF
+CHECK_STAGE  ?= 5_3_route
+CHECK_CORNER ?= FF
+
+top-corner-check:
+	env $(TOP_STAGE_ENV) CORNER=$(CHECK_CORNER) ODB_IN=$(TOP)/$(CHECK_STAGE).odb \
+	  SPEF_IN=$(TOP)/$(CHECK_STAGE).spef REPORT=$(TOP_REPORT)/$(CHECK_STAGE)_check_$(CHECK_CORNER).txt \
+	  $(OPENROAD) flow/top/corner_check.tcl
 
 top-check: top-place
 	$(ODBPY) flow/check_floorplan.py --level top $(TOP)/4_place.odb

@@ -407,8 +407,58 @@ for global placement, 2 for detailed placement and 13 for its placement
 timing repair (-3.7 ps at SS on 2 endpoints after it), 7 for the tree and
 4 for its hold stage, and 8.5 for global routing with repair, which ended
 with no overflow and +20.6 ps of setup at SS (P9: -21.6 ps), 34,336 cells
-of its own at 53.2% of the core and 6.6% SLVT. Its detailed route had
-started when this record was written; the record goes on with it.
+of its own at 53.2% of the core and 6.6% SLVT. Its detailed route (eight
+threads, beside the tile's Vt ECO) took 90 minutes and 22 GB at its peak,
+with 9,066, 1,041, 534, 8 and 0 violations in its five iterations. Timed one
+corner a session on the route's extraction (``make top-corner-check
+CHECK_STAGE=5_3_route CHECK_CORNER=SS``, then ``FF``, which runs
+``flow/top/corner_check.tcl`` with the stage's SDC), P10 gave the following
+figures.
+
+=====================================  ==================  ==================
+Figure                                 SS                  FF
+=====================================  ==================  ==================
+Setup, functional                      -34.1 ps, 4         +283.5 ps
+                                       endpoints
+Hold, functional                       -15.6 ps            -16.1 ps
+Hold, test controls at 1               +16.4 ps            -60.5 ps (SRAM
+                                                           addr_in, we_in)
+Slew over the limit (controls at 1)    23 pins, worst      -
+                                       440.9 ps
+Port registers of clk, mean            666.6 ps            -
+Row-port registers against that mean   +51.2 to +62.9 ps   -
+=====================================  ==================  ==================
+
+Setup at TT is +193.2 ps. Both hold misses at SS and FF end on the scan
+input of ``u_spike_queue.g_entry[50].value[4]``. The four setup misses at SS all start at
+``u_tile1/rec_out_valid`` and end on ``u_result_spine.data_out``; on the
+worst, a ``BUFx3`` left by the placement repair drives 47.4 fF of routed
+wire at 130.5 ps of slew, and the ``OR3x2`` behind it takes 212.7 ps. At
+global route the same path met; the routed wire is longer than its
+estimate, which is the case that the ECO's SS session repairs with its 20%
+slew margin.
+
+The routed clock leaves, read at TT by ``clock_plan.tcl``, have 12 leaves
+over its 52 ps threshold (worst ``clknet_leaf_7_clk_regs``, 80.4 ps for 21
+registers over 96.6 um), for which the plan places 14 copies of the leaf
+drivers. At SS, the 27 row-port registers on their leaves sat 51.2 to
+62.9 ps after the mean of the 146 port registers of ``clk``, with no leaf of
+their gate near the mean within 60 um; ``beat_data[0..2]``, on a leaf hung
+below three wire buffers of the repair, were 0.4 ps over sign-off's 62.5 ps.
+The plan was extended for that case (commit ``8e8491a``): such a leaf's
+driver takes a faster flavour of the same footprint, timed in the plan's
+own session on the routed wires, and the first that brings the leaf's port
+registers within 45 ps of the mean is kept. Two leaf drivers went from RVT
+to LVT and the third to SLVT, which puts every row-port register within
++42.5 ps of the mean (662.9 ps). The 98 port registers of ``axi_clk`` (mean
+725.9 ps) were all within 45 ps.
+
+The ECO's FF session, restarted with that plan, renamed 17 nets, swapped
+the three leaf drivers, placed the 14 copies and 13 port buffers, and found
+1,915 hold endpoints under the 15 ps margin in the functional mode (2,630
+buffers) and 349 more with the test controls at 1 (58 buffers), against
+P9's 1,368 buffers; 2,271 nets lost their wires for its route. The record
+goes on with its route.
 
 ``make signoff-tile`` (``signoff run signoff/neuron_tile.toml --record``,
 ``-j 6``, beside P10's stages) ended on T7::
