@@ -101,7 +101,12 @@ Open, each with its figure in `signoff/pending`:
   reset was released (`runs/closure.rst`, section 6); it has not run on a
   final top database. The weakness stays that a lane's schedule assertion
   is live from a random start until reset, in the RTL, and only the bench
-  holds it off.
+  holds it off. A flag in the lane that holds the check off until the reset
+  has acted was tried on commit `c71cc1b` and not kept: the tile's
+  synthesis then gave another netlist (53,999 cells against 54,425, and
+  54,247 with the flag and the check left out of synthesis by a define),
+  since any change of the lane's source reorders the mapping, so the fix
+  needs both levels built and signed off again from synthesis.
 - Flat timing has not been run on P8 or P9.
 - The nine bench runs take 58 to 78 s against the 40 s that `signoff`
   advises.
