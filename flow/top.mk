@@ -132,6 +132,10 @@ top-route: top-cts
 # repaired to 15 ps, above the 4 to 6 ps by which flat timing reads worse.
 TOP_ECO_HOLD_MARGIN := 15
 
+# The SS session repairs setup to 10 ps, which the route of its repaired
+# nets may take back in part; the FF sessions repair hold alone.
+TOP_ECO_SETUP_MARGIN := 10
+
 # The SS session's faster flavours and buffers shorten some paths at FF,
 # which it cannot see. A last FF session mends only the endpoints that they
 # brought under 8 ps, still above the flat gap, so that drift inside the
@@ -160,7 +164,7 @@ top-eco: top-route
 	  flow/top/clock_eco.tcl $(TOP_CLOCK_PLAN) \
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
-	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=0 \
 	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
@@ -168,13 +172,14 @@ top-eco: top-route
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ff_drc.rpt \
 	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(STAMP) $(TOP)/5_4_eco_check.stamp --log $(TOP)/logs/5_4_eco_check.log \
 	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
 	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF STAGE=5_4_eco_check ODB_IN=$(TOP)/5_4_eco_ss.odb ODB_OUT=$(TOP)/5_4_eco.odb \
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ss_drc.rpt \
-	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) \
+	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) SETUP_MARGIN=0 \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 
 top-final: top-eco

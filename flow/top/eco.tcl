@@ -41,6 +41,10 @@ if {[info exists ::env(CLOCK_PLAN)]} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Setup is repaired to SETUP_MARGIN (ps). P10's SS session, at a margin of
+# 0, stopped at +0.06 ps before its route, and routing the repaired nets
+# moves a path's slack by several ps either way.
+#
 # Run P7 left 54 slews over the limit, on nets that the router made longer
 # than the global route's estimate after repair had left them 10% inside
 # it. On extracted wires a 20% margin covers what the reroute of the
@@ -49,7 +53,7 @@ if {$corner eq "SS"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 }
 
 # Flat timing reads hold 4 to 6 ps worse than a level alone, so hold is
