@@ -457,8 +457,36 @@ The ECO's FF session, restarted with that plan, renamed 17 nets, swapped
 the three leaf drivers, placed the 14 copies and 13 port buffers, and found
 1,915 hold endpoints under the 15 ps margin in the functional mode (2,630
 buffers) and 349 more with the test controls at 1 (58 buffers), against
-P9's 1,368 buffers; 2,271 nets lost their wires for its route. The record
-goes on with its route.
+P9's 1,368 buffers; 2,271 nets lost their wires for its route. The route
+went from 3,138 violations to 348, 309, 12 and 0 in 69 minutes, and the
+session took 77. On its extraction (``make top-corner-check
+CHECK_STAGE=5_4_eco_ff``) the FF session left the following figures.
+
+=====================================  ==================  ==================
+Figure                                 FF                  TT
+=====================================  ==================  ==================
+Setup, functional                      +283.9 ps           +172.8 ps
+Hold, functional                       -2.4 ps             +9.0 ps
+Hold, test controls at 1               +10.2 ps            +16.8 ps
+=====================================  ==================  ==================
+
+The one miss, and the next endpoint at +0.2 ps, are registers of
+``u_param_loader.g_applied`` that the plan moved onto a copy of their leaf
+driver: the repair timed the copy's new net without wires (EST-0027), and
+its routed wire clocks them later, which the last FF session, with its
+8 ps margin, is there to mend.
+
+The SS session then started from -109.8 ps of setup on 370 endpoints
+(worst ``u_current_memory.u_current0.u_macro/wd_in[104]``), the cost of the
+FF session's buffers at SS. Its slew repair mended 97 slews with 22 resized
+cells and 40 buffers, and its setup repair (163 cells resized, 112 of them
+to a faster flavour, 13 cloned, 14 pin swaps) stopped at +0.06 ps, since
+its margin was 0; seven SS hold endpoints took a buffer each. A route that
+moves slack by a few ps would have left setup misses that no later session
+repairs, so the session was stopped before its route, and the SS session
+now repairs setup to a 10 ps margin (commit ``bb8b523``). That change of
+``flow/top/eco.tcl`` is an input of the FF session too, which therefore
+runs again, on the same inputs, ahead of the SS session.
 
 ``make signoff-tile`` (``signoff run signoff/neuron_tile.toml --record``,
 ``-j 6``, beside P10's stages) ended on T7::
