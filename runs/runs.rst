@@ -47,8 +47,8 @@ V2     -          top     Vt ECO on P7 copy   -          -             -24.1 ps 
 V3     23d7169    tile    Vt ECO on T6        +13.8 ps   0             +10.8 ps  -         0      4.6% SLVT, 86.6% RVT     ``vt-eco.rst``
 T7     e7421d8    tile    GDS, ECO, views,    +16.8 ps   0             +11.4 ps  0         0      56,968 cells, 64.0%      ``closure.rst``
                           signoff PASS
-P10    e7421d8    top     detailed route,     -34.1 ps   -78.8 ps      -         0         0      34,336 cells, 53.2%;     ``closure.rst``
-       8e8491a            ECO                                                                      ECO running
+P10    e7421d8    top     detailed route,     -34.1 ps   -78.8 ps      -16.1 ps  0         0      34,336 cells, 53.2%;     ``closure.rst``
+       bb8b523            ECO                                                                      ECO running
 V4     521c9c6    tile    Vt ECO on T7,       +18.1 ps   0             +11.4 ps  -         0      4.4% SLVT, 86.9% RVT     ``vt-eco.rst``
                           signoff PASS
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================

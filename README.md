@@ -21,7 +21,8 @@ same scripts), run V4 of the tile's Vt ECO on T7 (commit `521c9c6`, signed
 off), and
 run P9 of the top (tree of commit `ea48965`, timed one corner a session on
 the route's extraction before its ECO; P9 has no sign-off run, since its ECO
-databases went with the machine that built them). P8's figures (stages of
+databases went with the machine that built them; P10, its rebuild, is in its
+ECO, `runs/closure.rst` section 12). P8's figures (stages of
 `5152e5f` to `22df507`) are sign-off's physical checks. The RTL is frozen
 at commit `ed92c62`.
 
@@ -33,17 +34,17 @@ at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
-| Top setup, SS | met | +10.9 ps before the ECO; +9.0 ps in the ECO's SS session before its route | P9 |
-| Top hold, FF | met | -17.7 ps functional, -29.0 ps with the test controls at 1, before the ECO; the ECO's FF session repaired it (1,368 buffers) | P9 |
-| Top slew and capacitance | within the Liberty limits | 99 nets over 80% of the slew limit at SS before the ECO's SS session, which mended them; not confirmed by a sign-off run | P9 |
-| Top clock slew at TT | at most 60 ps | 88.1 ps on 7 leaves before the ECO | P9 |
-| Top port skew at SS | at most 62.5 ps | 63.5 ps on seven row-port registers before the ECO | P9 |
+| Top setup, SS | met | -34.1 ps after the route, before the ECO; the ECO's SS session is running | P10 |
+| Top hold, FF | met | -16.1 ps functional, -60.5 ps with the test controls at 1, before the ECO; -2.4 ps and +10.2 ps after its FF session (2,688 buffers) | P10 |
+| Top slew and capacitance | within the Liberty limits | 23 pins over the slew limit at SS after the route (worst 440.9 ps against 320 ps); the ECO's SS session repairs them at a 20% margin; not confirmed by a sign-off run | P10 |
+| Top clock slew at TT | at most 60 ps | 80.4 ps on the worst of 12 leaves over 52 ps after the route, split by the ECO's FF session | P10 |
+| Top port skew at SS | at most 62.5 ps | 62.9 ps on three row-port registers after the route; at most 42.5 ps in the ECO's plan | P10 |
 | Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
-| Top DRC, LVS, equivalence | clean | passed (signoff) in P7 and P8; 0 routing violations in P9 before its ECO | P7, P8, P9 |
+| Top DRC, LVS, equivalence | clean | passed (signoff) in P7 and P8; 0 routing violations after P10's route and its FF session | P7, P8, P10 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T7 |
-| Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.4% SLVT, 83.2% RVT | P8 |
+| Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.6% SLVT, 82.6% RVT after the route, before its ECO | P10 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,968 routed | T7 |
-| Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 35,353 routed | P8 |
+| Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 34,336 routed before the ECO (P8: 35,353) | P10 |
 | Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T7 |
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.0% routed | P8 |
 | Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P8 |
@@ -88,13 +89,22 @@ again from an empty build folder on commit `e7421d8` (runs T7 and P10,
 section 12 of that record). T7, the tile with T6's scripts, reached GDS and
 its views with 0 routing violations and signed off (above);
 P10, the top on T7's views, reached global route with no overflow and
-+20.6 ps of setup at SS, and was in detailed routing when this was written. On
-this machine (15 cores at 2.0 GHz) the tile's detailed route took 130
-minutes and its ECO 101, about three times the earlier machine's, so the
-top's chain and both levels' sign-off runs go on in the next build.
++20.6 ps of setup at SS, and routed with 0 violations in 90 minutes, with
+-34.1 ps of setup at SS on four paths from tile 1 to the result spine,
+-16.1 ps of hold at FF and -60.5 ps with the test controls at 1. Its ECO's
+clock plan now also gives a late port register's leaf driver a faster
+flavour where no leaf near the mean is at hand (the row-port registers went
+from +62.9 to at most +42.5 ps against sign-off's 62.5 ps), and its FF
+session repaired hold with 2,688 buffers and 0 routing violations, leaving
+-2.4 ps on two registers for the last FF session. The SS session, which
+repaired setup only to +0.06 ps, was stopped before its route and now
+repairs to a 10 ps margin; that change reruns the FF session, and the top's
+ECO, fill, GDS and sign-off run go on in the next build. On this machine
+(15 cores at 2.0 GHz) the tile's detailed route took 130 minutes and its
+ECO 101, and each of the top's routes 70 to 90 minutes.
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, electrical checks and clocks: P9's figures above, not yet
+- Top timing, electrical checks and clocks: P10's figures above, not yet
   confirmed by a sign-off run of the top after its ECO.
 - Top gate simulation: sign-off's gate simulation of the top passed 18 of
   18 runs on P8 once the bench held assertions off until the first core
