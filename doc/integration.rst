@@ -14,9 +14,9 @@ of its own. This document gives what the chip needs to place, clock, reset,
 test, supply and time it. Ports and registers are defined in the interface
 document (*Neuron update engine: interface*) and the function in the
 specification (*Neuron update engine: specification*). Figures that come
-from a build name their run (P7, P8 and P9 for the top, T5 and T6 for the
-tile), whose records are in the run table. The tile is signed off (run T6);
-the top is not (section 10).
+from a build name their run (P7 to P10 for the top, T5 to T7 for the
+tile, V4 for the tile's Vt ECO), whose records are in the run table. The
+tile is signed off (runs T7 and V4); the top is not (section 10).
 
 
 1 Block
@@ -219,11 +219,12 @@ them to flops across the die, so they keep their paths with all but 100 ps
 of the cycle inside the block. ``rst_n`` and ``axi_rst_n`` have no budget
 and are bounded as in section 3.
 
-Before its ECO, run P9 missed hold at FF by up to 17.7 ps in the
-functional mode and 29.0 ps with the test controls at 1, on port and SRAM
-data paths (section 10). These misses are counted with the minimum
-external delay of 0. The ECO's FF session repaired them; no sign-off run of
-the top after its ECO confirms that yet.
+Before its ECO, run P10 missed hold at FF by up to 16.1 ps in the
+functional mode and 60.5 ps with the test controls at 1, on port, scan and
+SRAM input paths (section 10). These misses are counted with the minimum
+external delay of 0. The ECO's FF session repaired them to -2.4 ps, which
+its last FF session is there to mend; no sign-off run of the top after its
+ECO confirms that yet.
 
 
 6 Supply and IR drop
@@ -363,19 +364,19 @@ of open items under the key given. Each can change a figure above.
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-neuron_engine:slack       Before its ECO, run P9 met setup at SS (+10.9 ps) and
-                          missed hold at FF by 17.7 ps (func) and 29.0 ps (test
-                          controls at 1). Its ECO repaired hold at FF and setup at
-                          SS (+9.0 ps) but was cut off in its SS session's route;
-                          the top is being built again (run P10).
-neuron_engine:electrical  99 nets over 80% of the slew limit at SS before the
-                          ECO's SS session, which mended them (run P9); not
-                          confirmed by a sign-off run.
-neuron_engine:clocks      Clock slew at TT of up to 88.1 ps against 60 ps on 7
-                          leaves, and port skew of 63.5 ps against 62.5 ps on
-                          seven row-port registers, before the ECO that mends
-                          both (run P9).
-flat_timing               Not run on P8 or P9. Run P7 on T5 missed setup by 29.8
+neuron_engine:slack       After its route, run P10 missed setup at SS by 34.1 ps
+                          and hold at FF by 16.1 ps (func) and 60.5 ps (test
+                          controls at 1). Its ECO's FF session repaired hold to
+                          -2.4 ps; its SS session and last FF session had not
+                          ended when this was written.
+neuron_engine:electrical  23 pins over the slew limit at SS after P10's route,
+                          which the ECO's SS session repairs; not confirmed by
+                          a sign-off run.
+neuron_engine:clocks      Clock slew at TT of up to 80.4 ps against 60 ps on
+                          12 leaves, and port skew of 62.9 ps against 62.5 ps
+                          on three row-port registers, after P10's route and
+                          before the ECO that mends both.
+flat_timing               Not run on P8 to P10. Run P7 on T5 missed setup by 29.8
                           ps at SS and hold by 15.5 ps at FF; the tile's output
                           drivers and views were fixed in T6.
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
