@@ -486,7 +486,10 @@ moves slack by a few ps would have left setup misses that no later session
 repairs, so the session was stopped before its route, and the SS session
 now repairs setup to a 10 ps margin (commit ``bb8b523``). That change of
 ``flow/top/eco.tcl`` is an input of the FF session too, which therefore
-runs again, on the same inputs, ahead of the SS session.
+runs again, on the same inputs, ahead of the SS session. It did so in 76
+minutes with the same route (3,138, 348, 309, 12 and 0 violations) and the
+same setup at FF (+283.9 ps), and the SS session with the 10 ps margin
+started after it; the record goes on with that session.
 
 ``make signoff-tile`` (``signoff run signoff/neuron_tile.toml --record``,
 ``-j 6``, beside P10's stages) ended on T7::
