@@ -133,8 +133,13 @@ top-route: top-cts
 TOP_ECO_HOLD_MARGIN := 15
 
 # The SS session repairs setup to 10 ps, which the route of its repaired
-# nets may take back in part; the FF sessions repair hold alone.
+# nets may take back in part; the FF sessions repair hold alone. At SS it
+# repairs only hold misses: in P10 its repair to 15 ps put seven buffers on
+# a register's output that feeds the command bridge, for endpoints at
+# +6.3 ps, and 194 paths missed setup by up to 89.8 ps after the route.
+# Shift-mode port paths get buffers to the margin of their session.
 TOP_ECO_SETUP_MARGIN := 10
+TOP_ECO_SS_HOLD_MARGIN := 0
 
 # The SS session's faster flavours and buffers shorten some paths at FF,
 # which it cannot see. A last FF session mends only the endpoints that they
@@ -148,6 +153,25 @@ TOP_ECO_CHECK_HOLD_MARGIN := 8
 # they spread most (clock_plan.tcl). The FF session makes those edits first.
 TOP_CLOCK_PLAN := $(TOP_REPORT)/5_4_clock_plan_tt.txt $(TOP_REPORT)/5_4_clock_plan_ss.txt
 
+# Sign-off's shift mode has an SDC of its own, which the sessions do not
+# load: after the FF session and after the SS session, each corner is timed
+# in that mode in a session of its own (shift_plan.tcl), and the next
+# session buffers the port paths that it lists.
+# $(call shift_plan,database stem,plan stem,hold margin)
+define shift_plan
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(STAMP) $(TOP)/$(2)_$$lower.stamp --log $(TOP)/logs/$(2)_$$lower.log \
+	    --inputs $(TOP)/$(1).odb $(TOP)/$(1).spef $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_TT.lib \
+	    constraints/neuron_engine.shift.sdc flow/top/shift_plan.tcl \
+	    --outputs $(TOP_REPORT)/$(2)_$$lower.txt -- \
+	    env $(TOP_STAGE_ENV) CORNER=$$corner SDC=constraints/neuron_engine.shift.sdc \
+	    ODB_IN=$(TOP)/$(1).odb SPEF_IN=$(TOP)/$(1).spef HOLD_MARGIN=$(3) \
+	    PLAN_OUT=$(TOP_REPORT)/$(2)_$$lower.txt $(OPENROAD) flow/top/shift_plan.tcl || exit 1; \
+	done
+endef
+shift_plans = $(foreach corner,ss tt ff,$(TOP_REPORT)/$(1)_$(corner).txt)
+
 top-eco: top-route
 	$(STAMP) $(TOP)/5_4_plan_tt.stamp --log $(TOP)/logs/5_4_plan_tt.log \
 	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_TT.lib \
@@ -160,26 +184,32 @@ top-eco: top-route
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb SPEF_IN=$(TOP)/5_3_route.spef \
 	  PLAN_OUT=$(TOP_REPORT)/5_4_clock_plan_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
 	$(STAMP) $(TOP)/5_4_eco_ff.stamp --log $(TOP)/logs/5_4_eco_ff.log \
-	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
 	  flow/top/clock_eco.tcl $(TOP_CLOCK_PLAN) \
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
 	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=0 \
-	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
+	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" TEST_VIEW_HOLD=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(call shift_plan,5_4_eco_ff,5_4_shift_plan,$(TOP_ECO_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
-	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
+	  $(call shift_plans,5_4_shift_plan) \
 	  --outputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ff_drc.rpt \
-	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_SS_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SHIFT_PLAN="$(call shift_plans,5_4_shift_plan)" \
+	  SHIFT_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(call shift_plan,5_4_eco_ss,5_4_shift_check,$(TOP_ECO_CHECK_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_check.stamp --log $(TOP)/logs/5_4_eco_check.log \
-	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl \
+	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
+	  $(call shift_plans,5_4_shift_check) \
 	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF STAGE=5_4_eco_check ODB_IN=$(TOP)/5_4_eco_ss.odb ODB_OUT=$(TOP)/5_4_eco.odb \
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ss_drc.rpt \
 	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) SETUP_MARGIN=0 \
+	  SHIFT_PLAN="$(call shift_plans,5_4_shift_check)" SHIFT_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 
 top-final: top-eco

@@ -89,7 +89,7 @@ set copies 0
 set index 0
 foreach line $lines {
   set kind [lindex $line 0]
-  if {$kind in {move swap}} continue
+  if {$kind in {move swap delay}} continue
   if {$kind ne "split"} {
     error "clock plan: unknown line '$line'"
   }
@@ -130,7 +130,47 @@ foreach line $lines {
   incr copies
   incr index
 }
-puts "clock plan: $moved clock pins moved, $swapped leaf drivers swapped, $copies leaf driver copies"
+
+# A buffer below an early leaf's driver, at the driver's place, takes every
+# pin of the leaf; legalisation then moves it into a free site
+set delayed 0
+foreach line $lines {
+  if {[lindex $line 0] ne "delay"} continue
+  lassign $line -> net_name master_name
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$net eq "NULL" || $master eq "NULL"} {
+    error "clock plan: cannot delay $net_name with $master_name"
+  }
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      lappend loads $term
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "clock plan: $net_name has no driver or no load"
+  }
+  set buffer [odb::dbInst_create $block $master clock_delay_$delayed]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set buffer_net [odb::dbNet_create $block clock_delay_net_$delayed]
+  $buffer_net setSigType CLOCK
+  foreach term $loads {
+    $term disconnect
+    $term connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  lappend ::eco_nets $net
+  incr delayed
+}
+puts "clock plan: $moved clock pins moved, $swapped leaf drivers swapped, $copies leaf driver copies, $delayed early leaves delayed"
 
 # ----------------------------------------------------------------------------
 # Input port buffers

@@ -9,6 +9,8 @@
 #                                 like it, takes PIN... off NET
 #   move PIN NET                  the register's clock pin goes to NET
 #   swap INST MASTER              a leaf driver takes a faster flavour
+#   delay NET MASTER              a buffer MASTER below NET's driver takes
+#                                 every pin of NET
 #
 # At TT, where sign-off judges clock slew (60 ps), a leaf whose registers
 # see more than SLEW_LIMIT is split along its long side. Run P9 had leaves
@@ -254,6 +256,45 @@ if {$corner eq "SS"} {
     if {[llength $entries] == 0} continue
     set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
     puts $plan [format "# %s: %d port registers, mean arrival %.1f ps" $clock [llength $entries] $mean]
+
+    # A leaf whose port registers are clocked more than SKEW_LIMIT before
+    # the mean gets a buffer of its driver's cell below that driver, which
+    # then drives the leaf's wire, so that its registers come one stage
+    # later. In run P10 after its ECO, sign-off read the 84 port registers
+    # of the spike queue (skid_data, spike_data, step_number) 68 to 73.5 ps
+    # before the mean of clk's port registers at SS, against 62.5 ps; on the
+    # route's extraction here they were 51 ps before it, which the late rule
+    # alone did not look at. The buffer's delay is taken as the driver's own
+    # on the routed wires, and a leaf whose latest port register would then
+    # pass SKEW_LIMIT after the mean is left.
+    set early [dict create]
+    foreach entry $entries {
+      lassign $entry term arrival
+      dict lappend early [[$term getNet] getName] [expr {$arrival - $mean}]
+    }
+    dict for {name offsets} $early {
+      set first [tcl::mathfunc::min {*}$offsets]
+      set last [tcl::mathfunc::max {*}$offsets]
+      if {$first >= -$skew_limit} continue
+      set net [$block findNet $name]
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        puts $plan [format "# %s: port registers %+.1f ps from the mean, no cell drives it, left" $name $first]
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set in [get_pins [get_full_name [get_cells [$inst getName]]]/A]
+      set delay [expr {[get_property [sta_pin $driver] arrival_max_rise] - [get_property $in arrival_max_rise]}]
+      if {$last + $delay > $skew_limit} {
+        puts $plan [format "# %s: port registers %+.1f to %+.1f ps from the mean, a %s (%.1f ps) would make the last too late, left" \
+          $name $first $last $master $delay]
+        continue
+      }
+      puts $plan [format "# %s: port registers %+.1f to %+.1f ps from the mean, a %s below its driver adds about %.1f ps" \
+        $name $first $last $master $delay]
+      puts $plan "delay [list $name] $master"
+    }
     foreach entry $entries {
       lassign $entry term arrival
       if {$arrival - $mean <= $skew_limit} continue

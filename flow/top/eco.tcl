@@ -23,9 +23,15 @@ set block [ord::get_db_block]
 report_stage ${stage}_before
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/${stage}_electrical_before.txt
 
-# Cells of the routed top as they are
+# Cells of the routed top as they are, and the nets that have no wires
+# (ports that nothing reads)
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    set unrouted_before([$net getName]) 1
+  }
 }
 
 global_route -start_incremental
@@ -49,16 +55,37 @@ if {[info exists ::env(CLOCK_PLAN)]} {
 # than the global route's estimate after repair had left them 10% inside
 # it. On extracted wires a 20% margin covers what the reroute of the
 # repaired nets adds.
+source $::env(FLOW_DIR)/top/eco_edits.tcl
 if {$corner eq "SS"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 20
+  eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 }
 
 # Flat timing reads hold 4 to 6 ps worse than a level alone, so hold is
 # repaired to HOLD_MARGIN, above that gap.
-repair_hold_modes $::env(HOLD_MARGIN)
+#
+# With TEST_VIEW_HOLD at 1 (the first FF session), hold is repaired a
+# second time with the functional SDC and the test controls at 1. That view
+# protects setup only in itself: in run P10's SS session it put seven
+# buffers on the output of u_axi_regs.window_target, which fans out to the
+# SRAMs and the command bridge, and 194 functional paths from that register
+# missed setup at SS by up to 89.8 ps after the route. The same seven came
+# back with the functional view alone, for endpoints at +6.3 ps, so the SS
+# session repairs hold only where it misses (HOLD_MARGIN 0, top.mk). The
+# other sessions repair functional hold alone, and the shift mode's own
+# SDC is timed by shift_plan.tcl, whose port paths get their buffers below
+# to SHIFT_MARGIN.
+if {[info exists ::env(TEST_VIEW_HOLD)] && $::env(TEST_VIEW_HOLD)} {
+  repair_hold_modes $::env(HOLD_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+}
+if {[info exists ::env(SHIFT_PLAN)]} {
+  eco_shift_hold $::env(SHIFT_PLAN) $::env(SHIFT_MARGIN) $::env(SETUP_MARGIN)
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement of the new cells
@@ -80,12 +107,29 @@ foreach inst $locked {
 }
 global_connect
 
-# Nets on a new, resized or moved cell lose their wires and are routed again
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+# The resizer has already taken the wires off the nets that it split for a
+# buffer, so a net that had wires and has none now counts as touched too
+# (run P10's check session counted 0 of its 20 buffers' 40 nets and kept a
+# database with those nets unrouted).
 set touched 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed_cells
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
+  if {$wire eq "NULL"} {
+    if {![info exists unrouted_before([$net getName])] &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr touched
+    }
+    continue
+  }
   foreach term [$net getITerms] {
     set inst [$term getInst]
     set name [$inst getName]
@@ -103,7 +147,7 @@ foreach net [lsort -unique $::eco_nets] {
     incr touched
   }
 }
-puts "cells added: [expr {[llength [$block getInsts]] - [array size before]}], nets rerouted: $touched"
+puts "cells added: [expr {[llength [$block getInsts]] - [array size before]}], cells new, resized or moved: $changed_cells, nets rerouted: $touched"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -187,7 +231,7 @@ if {[info exists ::env(DRC_IN)]} {
 
 # A session that changed nothing keeps the routed database and its
 # extraction as they are.
-if {$touched == 0 && $cleared_in == 0 && [llength $::eco_nets] == 0} {
+if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_nets] == 0} {
   puts "no cell or wire changed: the routed database and its extraction are kept"
   write_db $::env(ODB_OUT)
   file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
@@ -233,6 +277,10 @@ foreach halo {0 2 4} {
   puts "nets cleared: [clear_violations $drc_report $halo]"
   detailed_route -output_drc $drc_report -verbose 1
 }
+
+# Every net that joins two pins or more has wires now
+source $::env(FLOW_DIR)/top/open_nets.tcl
+check_open_nets
 write_db $::env(ODB_OUT)
 
 set violations [count_violations $drc_report]

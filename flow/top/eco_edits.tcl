@@ -1,0 +1,131 @@
+# ============================================================================
+# eco_edits.tcl : targeted edits of the top's ECO sessions
+# ============================================================================
+
+# Sourced by eco.tcl. Each procedure returns the number of cells it added.
+
+# A pin name as the timer prints it, found exactly
+proc eco_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco_edits: pin $name not found"
+  }
+  return $pin
+}
+
+# The location (um) of a net's driver: its cell's origin, or the port's pin
+proc eco_driver_location {db_net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach term [$db_net getITerms] {
+    if {[$term isOutputSignal]} {
+      set location [[$term getInst] getLocation]
+      return [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    }
+  }
+  foreach term [$db_net getBTerms] {
+    set box [$term getBBox]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  error "eco_edits: net [$db_net getName] has no driver"
+}
+
+# ----------------------------------------------------------------------------
+# Slew on long wires
+# ----------------------------------------------------------------------------
+
+# Run P10's SS session left 14 pins over the slew limit after its
+# repair_design (worst 440.3 ps against 320 ps), each on a net that the
+# session did not change: a two-input AO22x2, the largest of its kind,
+# driving 52.6 fF of routed wire to a tile's input pin 100 ps away. A net
+# with a pin over its limit after repair_design gets a BUFx12f at its
+# driver, which then drives the wire. Until the route, the timer still
+# gives the driver's net the old wire, so the session's own report of such
+# a net is not its result; the extraction after the route is.
+proc eco_buffer_slews {report} {
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set nets {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [eco_pin $name]
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      set db_net [[[ord::get_db_block] findBTerm $name] getNet]
+    } else {
+      # A pin of a tile or an SRAM is a load: its net's driver is listed too
+      if {[[[$term getInst] getMaster] isBlock]} continue
+      set db_net [$term getNet]
+    }
+    if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    lappend nets $db_net
+  }
+  set added 0
+  foreach db_net [lsort -unique $nets] {
+    set location [eco_driver_location $db_net]
+    set net [get_nets -quiet [$db_net getName]]
+    if {[llength $net] != 1} {
+      error "eco_edits: net [$db_net getName] not found by the timer"
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -location $location \
+      -buffer_name slew_buffer_$added -net_name slew_net_$added
+    incr added
+  }
+  puts "eco_buffer_slews: [llength [lsort -unique $nets]] nets over their limit, $added buffers"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold on port paths
+# ----------------------------------------------------------------------------
+
+# Reads the plans of shift_plan.tcl, one for each corner, and puts before
+# each listed pin the most buffers that any corner asks for: the margin
+# less the slack, over the smallest delay of the buffer at that corner. A
+# pin whose functional setup slack at this session's corner would not keep
+# SETUP_KEEP (ps) after those buffers, at the largest buffer delay of any
+# plan, stops the session.
+proc eco_shift_hold {plans margin setup_keep} {
+  set largest 0.0
+  foreach plan $plans {
+    set handle [open $plan]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^buffer (\S+) ([0-9.]+)$} $text -> cell delay]} {
+      error "eco_edits: $plan has no buffer line"
+    }
+    if {![regexp -line {^planned [0-9]+ unplanned [0-9]+ missed [0-9]+$} $text]} {
+      error "eco_edits: $plan is not complete"
+    }
+    foreach {line pin slack} [regexp -all -inline -line {^unplanned (\S+) (-[0-9.]+) from \S+$} $text] {
+      puts "eco_shift_hold: [file tail $plan] lists a shift-mode miss from a register, left to the functional hold repair: $pin $slack ps"
+    }
+    set largest [expr {max($largest, $delay)}]
+    foreach {-> pin slack} [regexp -all -inline -line {^endpoint (\S+) ([-0-9.]+) from \S+$} $text] {
+      set count [expr {int(ceil(($margin - $slack) / $delay))}]
+      if {![info exists need($pin)] || $need($pin) < $count} {
+        set need($pin) $count
+      }
+    }
+  }
+  set added 0
+  foreach pin_name [lsort [array names need]] {
+    set pin [eco_pin $pin_name]
+    set slack [get_property $pin slack_max]
+    if {$slack - $need($pin_name) * $largest * 2 < $setup_keep} {
+      error "eco_edits: $pin_name keeps [format %.1f $slack] ps of setup, too little for $need($pin_name) buffers"
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [$inst getLocation]
+    set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    for {set i 0} {$i < $need($pin_name)} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name shift_hold_$added -net_name shift_hold_net_$added
+      incr added
+    }
+  }
+  puts "eco_shift_hold: [array size need] pins, $added buffers of $cell"
+  return $added
+}
