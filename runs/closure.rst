@@ -519,3 +519,130 @@ Mutants caught                    26/30,      26/30,
 FF hold keeps 5.4 ps above the flat gap of 6 ps. The Vt ECO's leakage goal
 (at most 0.1562 mW at TT) stays under T7's figure, so it holds for the
 ECO on T7, which has not run yet.
+
+13 P10's ECO, a sign-off run on it, and run P11
+-----------------------------------------------
+
+P10's SS session (10 ps margin, ``flow/top/eco.tcl`` of ``38d17da``) mended
+97 slews at its 20% margin with 22 resized cells and 40 buffers, repaired
+setup from -109.8 ps to +10.5 ps (253 cells resized, 169 of them to a faster
+flavour, 13 cloned, 18 pin swaps), and put seven hold buffers on endpoints
+that its 15 ps margin caught at SS (``u_axi_regs.write_data``, +6.3 ps). It
+rerouted 488 nets with 0 violations and took 65 minutes. Its own report on
+the new extraction then read setup at SS of -89.8 ps on 202 endpoints (TNS
+-5,262.9 ps) and 14 pins over the slew limit (worst 440.3 ps).
+
+The last FF session (8 ps margin) found 21 hold endpoints and added 20
+buffers, and then printed "no cell or wire changed" and kept its input's
+wires: the resizer had already taken the wires off the 20 nets that it
+split, so the loop that counts touched nets, which looked only at nets with
+wires, counted none. Its database had 40 nets without wires, and fill and
+GDS went on from it.
+
+A sign-off run on that database (``make signoff-top``, begun before the
+open nets were found; it is a diagnostic run, and its rows in
+``runs/signoff.csv`` were not kept) gave:
+
+====================  ========  =============================================
+Check                 Result    Finding
+====================  ========  =============================================
+parasitics, lvs,      FAIL      the 40 nets without wires (opens)
+routing
+slack                 OPEN      setup at SS -89.7 ps, 202 of 11,451 endpoints;
+                                hold at FF -6.8 ps (3 endpoints); shift-mode
+                                hold -35.2, -23.2 and -13.4 ps at SS, TT and
+                                FF (29, 24 and 25 endpoints), all from
+                                ``s_axi_*`` into ``u_axi_regs``
+electrical            OPEN      14 pins over the slew limit at SS, worst
+                                ``_46841_/Y`` 440.3 ps against 320 ps
+clocks                OPEN      port skew at SS 73.5 ps against 62.5 ps: 60 of
+                                clk's 156 port registers, the spike queue's
+                                among them; clock slew at TT passed
+power, ir             ERROR     stopped: a ``pkill -f`` meant for a separate
+                                power run matched this run's power session too
+lock, size,           PASS      DRC took 88 of the run's 100 minutes
+structure, design,
+crossings, corners,
+placement,
+exceptions,
+constrained, sdc,
+bench, coverage,
+macros, gatesim,
+mutants, rtl, drc,
+levels, goals
+====================  ========  =============================================
+
+Each finding was read in the reports and traced to its cause:
+
+- **Setup.** 194 of the 202 failing endpoints start at
+  ``u_axi_regs.window_target``, whose output feeds the window's write path to
+  the SRAMs and the command bridge's capture registers through 30 hold
+  buffers in series. Seven of them (``hold17456`` to ``hold17462``, 28 ps each
+  at SS) are the SS session's: its hold repair put them on the register's
+  output, where every branch pays for them, for endpoints that still had
+  +6.3 ps of hold. The four other failing paths are the tile-1 and tile-3
+  paths to the result spine and ``u_axi_regs.command_code[3]``.
+- **Shift-mode hold.** The sessions time the functional SDC and, in the
+  first session, a view with the test controls at 1 on that SDC. Sign-off's
+  shift mode has its own SDC, in which axi_clk is not defined and every
+  clocked port is timed against clk's core registers; the register block is
+  then clocked about 120 ps after them. In OpenSTA, an ICG whose SE is held
+  at 1 passes no rising edge, so a session with the shift SDC left the
+  register block untimed ("No paths found" to
+  ``u_axi_regs.write_data[19]``). With the ICG SE pins at 0 in place of 1
+  (the gate then passes the clock, as ENA is not constant) the same path
+  reads -32.5 ps, against sign-off's -35.2 ps.
+- **Slew.** The 14 pins are on nets that the SS session did not change:
+  ``AO22x2`` cells, the largest of their kind, driving 43 to 53 fF of routed
+  wire to tile inputs (``u_tile5/rec_in_data[31]``, 100 ps of wire delay).
+  repair_design left them.
+- **Port skew.** At SS on sign-off's extraction the spike queue's 84 port
+  registers (``skid_data``, ``spike_data``, ``step_number``) are clocked at
+  571.7 to 605.3 ps, 68 to 73.5 ps before the mean of clk's port registers
+  (645.2 ps); on the route's extraction in the flow they sat 51 ps before
+  it, and the clock plan looked only at late registers.
+- **Opens.** The counting fault above.
+
+The fixes (commit ``accd193``), each at its cause:
+
+- ``eco.tcl`` counts new, resized and moved cells and nets that lost their
+  wires, and ``flow/top/open_nets.tcl`` stops a session whose route leaves a
+  net of two pins or more without wires. Run on the check session's
+  database it stops with 40 nets; on the SS session's it passes.
+- ``flow/top/shift_plan.tcl`` times each corner with the shift SDC and the
+  ICG SE pins at 0, and lists each endpoint under the session's margin whose
+  path starts at a port. The next session puts buffers before each listed
+  pin, as many as the worst corner asks for at the smallest buffer delay
+  measured there. Endpoints from registers are listed, not planned, and
+  left to the functional hold repair; on the FF session's database the one
+  such miss at FF (-2.4 ps into ``u_param_loader``) is the functional miss on
+  the same path.
+- The SS session repairs hold only where it misses (``TOP_ECO_SS_HOLD_MARGIN``
+  0). A second run of the SS session with the test-controls view taken out
+  and its 15 ps margin found the same seven endpoints at the same +6.3 ps in
+  the functional view and inserted seven buffers again, so the margin, not
+  the view, brought them (that run was stopped before its route, and where
+  its buffers went was not read). The test-controls view stays in the first
+  FF session, where it mended the SRAM paths of P10's route.
+- A net with a pin over its slew limit after repair_design gets a BUFx12f at
+  its driver (``eco_edits.tcl``).
+- The clock plan now also delays a leaf whose port registers are more than
+  45 ps before the mean, with a buffer of its driver's cell below the driver.
+  On P10's route it chose the four spike-queue leaves
+  (``clknet_leaf_51`` to ``54_clk_regs``, -57 to -50 ps), each with a
+  ``BUFx8`` of about 57 ps.
+
+The clock plan is an input of the first FF session, so the whole ECO runs
+again from P10's route; that is run P11.
+
+P11's FF session (68 minutes) renamed the same 17 nets, swapped the same
+three leaf drivers, placed the 14 leaf copies, the four delay buffers below
+``clknet_leaf_51`` to ``54_clk_regs`` and 13 port buffers, found 1,916 hold
+endpoints in the functional view (2,631 buffers) and 349 with the test
+controls at 1 (58 buffers), and routed 4,996 nets (the nets that the resizer
+split now count) from 3,144 violations to 0. On its extraction at SS the
+spike queue's port registers are clocked at 641.1 to 648.1 ps, against 610.0
+to 645.8 ps after P10's FF session; the row port's ``beat_data`` stays at
+701.5 to 711.6 ps and the dispatch's ``record`` at 682.7 to 700.2 ps. The
+shift plans, the SS session, the last FF session, fill and GDS follow, and
+the record goes on with them.

@@ -19,10 +19,11 @@ records and table are in `runs/`: run T7 of the tile (built from an empty
 build folder on commit `e7421d8` and signed off on it; T6 before it had the
 same scripts), run V4 of the tile's Vt ECO on T7 (commit `521c9c6`, signed
 off), and
-run P9 of the top (tree of commit `ea48965`, timed one corner a session on
-the route's extraction before its ECO; P9 has no sign-off run, since its ECO
-databases went with the machine that built them; P10, its rebuild, is in its
-ECO, `runs/closure.rst` section 12). P8's figures (stages of
+run P10 of the top (built from an empty build folder on commit `e7421d8`,
+its ECO on `bb8b523`; a sign-off run on its GDS, made before its last ECO
+session was found to have left 40 nets without wires, was kept as a
+diagnostic and not recorded), and run P11, P10's route with the ECO of
+commit `accd193`, which is running (`runs/closure.rst` sections 12 and 13). P8's figures (stages of
 `5152e5f` to `22df507`) are sign-off's physical checks. The RTL is frozen
 at commit `ed92c62`.
 
@@ -34,13 +35,13 @@ at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
-| Top setup, SS | met | -34.1 ps after the route, before the ECO; the ECO's SS session is running | P10 |
-| Top hold, FF | met | -16.1 ps functional, -60.5 ps with the test controls at 1, before the ECO; -2.4 ps and +10.2 ps after its FF session (2,688 buffers) | P10 |
-| Top slew and capacitance | within the Liberty limits | 23 pins over the slew limit at SS after the route (worst 440.9 ps against 320 ps); the ECO's SS session repairs them at a 20% margin; not confirmed by a sign-off run | P10 |
-| Top clock slew at TT | at most 60 ps | 80.4 ps on the worst of 12 leaves over 52 ps after the route, split by the ECO's FF session | P10 |
-| Top port skew at SS | at most 62.5 ps | 62.9 ps on three row-port registers after the route; at most 42.5 ps in the ECO's plan | P10 |
+| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded), 194 of 202 endpoints behind seven SS hold buffers on one register | P10 |
+| Top hold | met | after the ECO (sign-off, not recorded): -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time | P10 |
+| Top slew and capacitance | within the Liberty limits | 14 pins over the slew limit at SS after the ECO (worst 440.3 ps against 320 ps; sign-off, not recorded) | P10 |
+| Top clock slew at TT | at most 60 ps | passed after the ECO (sign-off, not recorded); 80.4 ps on the worst leaf after the route | P10 |
+| Top port skew at SS | at most 62.5 ps | 73.5 ps after the ECO (sign-off, not recorded): the spike queue's 84 port registers early; P11's clock plan delays their four leaves | P10 |
 | Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
-| Top DRC, LVS, equivalence | clean | passed (signoff) in P7 and P8; 0 routing violations after P10's route and its FF session | P7, P8, P10 |
+| Top DRC, LVS, equivalence | clean | DRC and equivalence passed (signoff) in P7, P8 and P10; LVS passed in P7 and P8 and failed in P10 on the 40 nets without wires | P7, P8, P10 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T7 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.6% SLVT, 82.6% RVT after the route, before its ECO | P10 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,968 routed | T7 |
@@ -79,33 +80,37 @@ on T7's Vt ECO (run V4) `signoff run signoff/neuron_tile.vt.toml --record`
 ended in SIGNOFF PASS with 29 checks passed, as it had on T6's (run V3).
 Their figures are in `runs/signoff.csv`.
 
-The top is not signed off. Run P9 (P8's placement with a tree that hangs
-each SRAM's clock pin beside a buffer) routed with no violation and met
-setup, and its ECO (`runs/closure.rst`, section 11) planned the clock edits
-from the routed leaves, repaired hold at FF with 0 routing violations and
-setup at SS to +9.0 ps. The machine was replaced while the ECO's SS session
-routed, and the build folder went with it, so both levels are being built
-again from an empty build folder on commit `e7421d8` (runs T7 and P10,
-section 12 of that record). T7, the tile with T6's scripts, reached GDS and
-its views with 0 routing violations and signed off (above);
-P10, the top on T7's views, reached global route with no overflow and
-+20.6 ps of setup at SS, and routed with 0 violations in 90 minutes, with
--34.1 ps of setup at SS on four paths from tile 1 to the result spine,
--16.1 ps of hold at FF and -60.5 ps with the test controls at 1. Its ECO's
-clock plan now also gives a late port register's leaf driver a faster
-flavour where no leaf near the mean is at hand (the row-port registers went
-from +62.9 to at most +42.5 ps against sign-off's 62.5 ps), and its FF
-session repaired hold with 2,688 buffers and 0 routing violations, leaving
--2.4 ps on two registers for the last FF session. The SS session, which
-repaired setup only to +0.06 ps, was stopped before its route and now
-repairs to a 10 ps margin; that change reruns the FF session, and the top's
-ECO, fill, GDS and sign-off run go on in the next build. On this machine
-(15 cores at 2.0 GHz) the tile's detailed route took 130 minutes and its
-ECO 101, and each of the top's routes 70 to 90 minutes.
+The top is not signed off. Run P10 (P9's scripts on T7's views, from an
+empty build folder on commit `e7421d8`) routed with 0 violations in 90
+minutes, with -34.1 ps of setup at SS on four paths from tile 1 to the
+result spine and -16.1 ps of hold at FF. Its ECO (`runs/closure.rst`,
+sections 12 and 13) repaired hold at FF with 2,688 buffers and setup at SS
+to +10.5 ps before its route, and reached GDS. A sign-off run on that GDS
+found that the last FF session had left its 20 hold buffers' 40 nets
+without wires (a counting fault in `flow/top/eco.tcl`), and read setup at SS
+of -89.7 ps (194 of 202 endpoints behind seven SS hold buffers on one
+register's output), shift-mode hold down to -35.2 ps on the AXI input ports
+(a mode that the ECO had not timed, since OpenSTA leaves registers behind an
+ICG with SE at 1 untimed), 14 slews over the limit on long wires into the
+tiles, and 73.5 ps of port skew on the spike queue's early port registers.
+Commit `accd193` fixes each at its cause (the route of every changed net
+with a check that stops a session on an unrouted net, a shift-mode plan with
+the ICG SE pins at 0, SS hold repaired only where it misses, a buffer at the
+driver of each net over the slew limit, and a delay below each early port
+leaf), and run P11 repeats the ECO from P10's route with them: its FF
+session placed the four delay buffers, which moved the spike queue's port
+registers from 615 to 645 ps against the row port's 703 ps, repaired hold
+with 2,689 buffers and routed with 0 violations (the session took 68
+minutes); its SS
+session, last FF session, fill, GDS and sign-off run were running when this
+was written. On this machine (15 cores at 2.0 GHz) the tile's detailed route
+took 130 minutes and its ECO 101, each of the top's routes and ECO sessions
+60 to 90 minutes, and a sign-off run of the top 100 minutes, 88 of them in
+DRC.
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, electrical checks and clocks: P10's figures above, not yet
-  confirmed by a sign-off run of the top after its ECO.
+- Top timing, electrical checks and clocks: P10's figures above; P11's ECO
+  is running.
 - Top gate simulation: sign-off's gate simulation of the top passed 18 of
   18 runs on P8 once the bench held assertions off until the first core
   reset was released (`runs/closure.rst`, section 6); it has not run on a
@@ -117,7 +122,7 @@ Open, each with its figure in `signoff/pending`:
   54,247 with the flag and the check left out of synthesis by a define),
   since any change of the lane's source reorders the mapping, so the fix
   needs both levels built and signed off again from synthesis.
-- Flat timing has not been run on P8 or P9.
+- Flat timing has not been run on P8 to P11.
 - The nine bench runs take 58 to 78 s against the 40 s that `signoff`
   advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
