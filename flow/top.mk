@@ -134,10 +134,10 @@ TOP_ECO_HOLD_MARGIN := 15
 
 # The SS session repairs setup to 10 ps, which the route of its repaired
 # nets may take back in part; the FF sessions repair hold alone. At SS it
-# repairs only hold misses: in P10 its repair to 15 ps put seven buffers on
-# a register's output that feeds the command bridge, for endpoints at
-# +6.3 ps, and 194 paths missed setup by up to 89.8 ps after the route.
-# Shift-mode port paths get buffers to the margin of their session.
+# repairs only hold misses, since a hold buffer that it adds after its setup
+# repair costs setup that nothing repairs later (P10's SS session buffered
+# seven endpoints at +6.3 ps). The endpoints of the shift-mode plans get
+# buffers to the margin of their session.
 TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_SS_HOLD_MARGIN := 0
 
@@ -166,7 +166,7 @@ define shift_plan
 	    constraints/neuron_engine.shift.sdc flow/top/shift_plan.tcl \
 	    --outputs $(TOP_REPORT)/$(2)_$$lower.txt -- \
 	    env $(TOP_STAGE_ENV) CORNER=$$corner SDC=constraints/neuron_engine.shift.sdc \
-	    ODB_IN=$(TOP)/$(1).odb SPEF_IN=$(TOP)/$(1).spef HOLD_MARGIN=$(3) \
+	    ODB_IN=$(TOP)/$(1).odb SPEF_IN=$(TOP)/$(1).spef HOLD_MARGIN=$(3) PLAN_REGISTERS=1 \
 	    PLAN_OUT=$(TOP_REPORT)/$(2)_$$lower.txt $(OPENROAD) flow/top/shift_plan.tcl || exit 1; \
 	done
 endef
@@ -189,7 +189,7 @@ top-eco: top-route
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
 	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=0 \
-	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" TEST_VIEW_HOLD=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
+	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ff,5_4_shift_plan,$(TOP_ECO_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \

@@ -61,28 +61,27 @@ if {$corner eq "SS"} {
   repair_design -slew_margin 20 -cap_margin 20
   eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+  # Only sizes, flavours and pin swaps: a net that the resizer makes, splits
+  # or merges has no extracted wires and no estimate in this session (SPEF
+  # and placement estimates cannot be mixed here, EST-0104), so it is timed
+  # without wire. In run P11 the SS session's clones and buffers repaired
+  # the window paths to +10.5 ps, which read -77.4 ps after the route; on
+  # the FF session's database, removing one buffer of that path read
+  # +55.0 ps against -66.6 ps. A resized cell keeps its net's wires.
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) \
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 
 # Flat timing reads hold 4 to 6 ps worse than a level alone, so hold is
-# repaired to HOLD_MARGIN, above that gap.
-#
-# With TEST_VIEW_HOLD at 1 (the first FF session), hold is repaired a
-# second time with the functional SDC and the test controls at 1. That view
-# protects setup only in itself: in run P10's SS session it put seven
-# buffers on the output of u_axi_regs.window_target, which fans out to the
-# SRAMs and the command bridge, and 194 functional paths from that register
-# missed setup at SS by up to 89.8 ps after the route. The same seven came
-# back with the functional view alone, for endpoints at +6.3 ps, so the SS
-# session repairs hold only where it misses (HOLD_MARGIN 0, top.mk). The
-# other sessions repair functional hold alone, and the shift mode's own
-# SDC is timed by shift_plan.tcl, whose port paths get their buffers below
-# to SHIFT_MARGIN.
-if {[info exists ::env(TEST_VIEW_HOLD)] && $::env(TEST_VIEW_HOLD)} {
-  repair_hold_modes $::env(HOLD_MARGIN)
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
-}
+# repaired to HOLD_MARGIN, above that gap, in the functional mode. A second
+# repair with the test controls at 1 on the functional SDC, which P10 and
+# P11 made in their first FF session, protected setup only in that view:
+# in both runs it put seven buffers in series on u_axi_regs.window_target's
+# output, which feeds the SRAMs' write data and the command bridge, and 194
+# and 211 functional paths from that register missed setup at SS after the
+# ECO. Sign-off's shift mode is timed with its own SDC by shift_plan.tcl,
+# and the sessions after the first buffer the endpoints that it lists.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 if {[info exists ::env(SHIFT_PLAN)]} {
   eco_shift_hold $::env(SHIFT_PLAN) $::env(SHIFT_MARGIN) $::env(SETUP_MARGIN)
 }

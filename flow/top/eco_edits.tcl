@@ -84,8 +84,8 @@ proc eco_buffer_slews {report} {
 # each listed pin the most buffers that any corner asks for: the margin
 # less the slack, over the smallest delay of the buffer at that corner. A
 # pin whose functional setup slack at this session's corner would not keep
-# SETUP_KEEP (ps) after those buffers, at the largest buffer delay of any
-# plan, stops the session.
+# SETUP_KEEP (ps) after twice those buffers' delay, at the largest buffer
+# delay of any plan, is left and printed; sign-off's shift mode judges it.
 proc eco_shift_hold {plans margin setup_keep} {
   set largest 0.0
   foreach plan $plans {
@@ -110,11 +110,14 @@ proc eco_shift_hold {plans margin setup_keep} {
     }
   }
   set added 0
+  set skipped 0
   foreach pin_name [lsort [array names need]] {
     set pin [eco_pin $pin_name]
     set slack [get_property $pin slack_max]
     if {$slack - $need($pin_name) * $largest * 2 < $setup_keep} {
-      error "eco_edits: $pin_name keeps [format %.1f $slack] ps of setup, too little for $need($pin_name) buffers"
+      puts "eco_shift_hold: $pin_name keeps [format %.1f $slack] ps of setup, too little for $need($pin_name) buffers, left"
+      incr skipped
+      continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -126,6 +129,6 @@ proc eco_shift_hold {plans margin setup_keep} {
       incr added
     }
   }
-  puts "eco_shift_hold: [array size need] pins, $added buffers of $cell"
+  puts "eco_shift_hold: [array size need] pins, $added buffers of $cell, $skipped pins left for their setup"
   return $added
 }

@@ -41,6 +41,11 @@ read_spef $::env(SPEF_IN)
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
 
 set margin $::env(HOLD_MARGIN)
+
+# With PLAN_REGISTERS at 1, endpoints whose path starts at a register are
+# planned too: after a session's functional hold repair, what stays under
+# the margin in this mode is this mode's own.
+set plan_registers [expr {[info exists ::env(PLAN_REGISTERS)] && $::env(PLAN_REGISTERS)}]
 set buffer_cell BUFx2_ASAP7_75t_R
 
 # The smallest delay of a hold buffer of that cell, rise or fall, at this
@@ -79,7 +84,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   set slack [get_property $path slack]
   set pin_name [get_full_name $pin]
   set start_name [get_full_name $start]
-  if {[get_property $start is_port]} {
+  if {[get_property $start is_port] || $plan_registers} {
     puts $handle [format "endpoint %s %.1f from %s" $pin_name $slack $start_name]
     incr planned
   } else {
