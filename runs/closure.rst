@@ -577,11 +577,15 @@ Each finding was read in the reports and traced to its cause:
 - **Setup.** 194 of the 202 failing endpoints start at
   ``u_axi_regs.window_target``, whose output feeds the window's write path to
   the SRAMs and the command bridge's capture registers through 30 hold
-  buffers in series. Seven of them (``hold17456`` to ``hold17462``, 28 ps each
-  at SS) are the SS session's: its hold repair put them on the register's
-  output, where every branch pays for them, for endpoints that still had
-  +6.3 ps of hold. The four other failing paths are the tile-1 and tile-3
-  paths to the result spine and ``u_axi_regs.command_code[3]``.
+  buffers in series, 16 of them from the tree stage's hold repair. Seven
+  (``hold17456`` to ``hold17462``, 28 ps each at SS) were read at first as the
+  SS session's, from their count and their names; run P11 below showed them
+  to be the first FF session's, from its repair with the test controls at 1
+  (they are among its last 58 buffers by number), which checks setup only
+  in that view. The SS session's setup repair had then cloned and resized
+  along these paths to +10.5 ps on its own timing, which P11 showed to be
+  optimistic. The four other failing paths are the tile-1 and tile-3 paths
+  to the result spine and ``u_axi_regs.command_code[3]``.
 - **Shift-mode hold.** The sessions time the functional SDC and, in the
   first session, a view with the test controls at 1 on that SDC. Sign-off's
   shift mode has its own SDC, in which axi_clk is not defined and every
@@ -618,12 +622,12 @@ The fixes (commit ``accd193``), each at its cause:
   such miss at FF (-2.4 ps into ``u_param_loader``) is the functional miss on
   the same path.
 - The SS session repairs hold only where it misses (``TOP_ECO_SS_HOLD_MARGIN``
-  0). A second run of the SS session with the test-controls view taken out
-  and its 15 ps margin found the same seven endpoints at the same +6.3 ps in
-  the functional view and inserted seven buffers again, so the margin, not
-  the view, brought them (that run was stopped before its route, and where
-  its buffers went was not read). The test-controls view stays in the first
-  FF session, where it mended the SRAM paths of P10's route.
+  0), since a hold buffer that it adds after its setup repair costs setup
+  that no later session repairs; with its 15 ps margin it had buffered seven
+  endpoints at +6.3 ps. The test-controls view was kept in the first FF
+  session, where it had mended the SRAM paths of P10's route; P11 showed
+  that it was the cause of the seven buffers above, and it is taken out in
+  run P12.
 - A net with a pin over its slew limit after repair_design gets a BUFx12f at
   its driver (``eco_edits.tcl``).
 - The clock plan now also delays a leaf whose port registers are more than
@@ -643,6 +647,58 @@ controls at 1 (58 buffers), and routed 4,996 nets (the nets that the resizer
 split now count) from 3,144 violations to 0. On its extraction at SS the
 spike queue's port registers are clocked at 641.1 to 648.1 ps, against 610.0
 to 645.8 ps after P10's FF session; the row port's ``beat_data`` stays at
-701.5 to 711.6 ps and the dispatch's ``record`` at 682.7 to 700.2 ps. The
-shift plans, the SS session, the last FF session, fill and GDS follow, and
-the record goes on with them.
+701.5 to 711.6 ps and the dispatch's ``record`` at 682.7 to 700.2 ps.
+
+The shift plans on the FF session's database listed 49, 42 and 49 port-path
+endpoints under 15 ps at SS, TT and FF (buffer delays 20.2, 13.9 and
+10.3 ps), and at FF 293 endpoints from registers, one of them under 0 (the
+functional -1.4 ps into ``u_param_loader``). P11's SS session (68 minutes)
+buffered 10 nets over the slew limit at their drivers, repaired setup from
+-109.8 ps to +10.5 ps on its own timing (253 cells resized, 13 cloned, 18
+pin swaps), added no hold buffer at SS, put 158 buffers before 52 shift-mode
+port-path pins, and routed 764 nets with 0 violations. Its report on the
+new extraction read:
+
+=====================================  ==================  ==================
+Figure at SS, functional               P10's SS session    P11's SS session
+=====================================  ==================  ==================
+Setup                                  -89.8 ps, 202       -77.4 ps, 219
+                                       endpoints           endpoints
+Pins over the slew limit               14 (440.3 ps)       4 (347.9 ps)
+=====================================  ==================  ==================
+
+The ten AO22 nets into the tiles are gone from the slew list; the four left
+are input pins on nets that the session's repairs changed. Of the 219
+setup endpoints, 211 start at ``u_axi_regs.window_target``, and the worst,
+to ``u_command_bridge.window_read_data[70]``, still runs through seven
+``BUFx2`` hold buffers (``hold17457`` to ``hold17463``), although this SS
+session added none: they are among the last 58 buffers of the FF session by
+number, that is, its repair with the test controls at 1. The same path read
+-66.6 ps on the FF session's database and -77.4 ps after the SS session,
+whose repair had taken it to +10.5 ps with a BUFx16f and two clones. A probe
+on the FF session's database timed that path after single edits: resizing
+``place7497`` kept its net's extracted wires (-171.5 ps as a BUFx4, -69.9 ps
+as a BUFx16f), while removing it read +55.0 ps, since a net that the
+resizer makes or merges has no wires and no estimate in these sessions, and
+placement estimates cannot be mixed with the read SPEF there (EST-0104).
+The SS session's clones and buffers were timed the same way.
+
+After the SS session the shift plans listed two port-path endpoints at SS
+and, at FF, 19 endpoints from registers under 8 ps, two of them under 0
+(``u_state_memory.u_state3.u_macro/wd_in[56]`` -1.9 ps and the
+``u_param_loader`` path, both functional misses as well). The last FF
+session was stopped in its route, since the setup miss above needs the ECO
+to run again, and P11 has no sign-off run.
+
+The fixes (commit ``f5ac0fe``, run P12 on P10's route):
+
+- The first FF session no longer repairs hold with the test controls at 1
+  on the functional SDC.
+- The SS session's setup repair uses sizes, flavours and pin swaps only
+  (``-skip_buffering -skip_gate_cloning``), whose timing keeps the
+  extracted wires.
+- The shift plans after the FF and SS sessions plan endpoints from
+  registers too (``PLAN_REGISTERS``), since after a functional hold repair
+  what stays under the margin in that mode is its own; a pin whose setup
+  slack cannot pay for its buffers is left and printed, for sign-off's
+  shift mode to judge.

@@ -23,7 +23,7 @@ run P10 of the top (built from an empty build folder on commit `e7421d8`,
 its ECO on `bb8b523`; a sign-off run on its GDS, made before its last ECO
 session was found to have left 40 nets without wires, was kept as a
 diagnostic and not recorded), and run P11, P10's route with the ECO of
-commit `accd193`, which is running (`runs/closure.rst` sections 12 and 13). P8's figures (stages of
+commit `accd193` (`runs/closure.rst` sections 12 and 13). P8's figures (stages of
 `5152e5f` to `22df507`) are sign-off's physical checks. The RTL is frozen
 at commit `ed92c62`.
 
@@ -35,7 +35,7 @@ at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
-| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded), 194 of 202 endpoints behind seven SS hold buffers on one register | P10 |
+| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded) and -77.4 ps after P11's SS session, most endpoints behind seven hold buffers of the first ECO session's test-controls view on one register | P10, P11 |
 | Top hold | met | after the ECO (sign-off, not recorded): -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time | P10 |
 | Top slew and capacitance | within the Liberty limits | 14 pins over the slew limit at SS after the ECO (worst 440.3 ps against 320 ps; sign-off, not recorded) | P10 |
 | Top clock slew at TT | at most 60 ps | passed after the ECO (sign-off, not recorded); 80.4 ps on the worst leaf after the route | P10 |
@@ -88,33 +88,37 @@ sections 12 and 13) repaired hold at FF with 2,688 buffers and setup at SS
 to +10.5 ps before its route, and reached GDS. A sign-off run on that GDS
 found that the last FF session had left its 20 hold buffers' 40 nets
 without wires (a counting fault in `flow/top/eco.tcl`), and read setup at SS
-of -89.7 ps (194 of 202 endpoints behind seven SS hold buffers on one
+of -89.7 ps (194 of 202 endpoints behind seven hold buffers on one
 register's output), shift-mode hold down to -35.2 ps on the AXI input ports
 (a mode that the ECO had not timed, since OpenSTA leaves registers behind an
 ICG with SE at 1 untimed), 14 slews over the limit on long wires into the
 tiles, and 73.5 ps of port skew on the spike queue's early port registers.
-Commit `accd193` fixes each at its cause (the route of every changed net
-with a check that stops a session on an unrouted net, a shift-mode plan with
-the ICG SE pins at 0, SS hold repaired only where it misses, a buffer at the
-driver of each net over the slew limit, and a delay below each early port
-leaf), and run P11 repeats the ECO from P10's route with them: its FF
-session placed the four delay buffers, which moved the spike queue's port
-registers from 615 to 645 ps against the row port's 703 ps, repaired hold
-with 2,689 buffers and routed with 0 violations (the session took 68
-minutes); its SS
-session, last FF session, fill, GDS and sign-off run were running when this
-was written. On this machine (15 cores at 2.0 GHz) the tile's detailed route
+Commit `accd193` fixed the open nets (with a check that stops a session on
+an unrouted net), the shift mode (a plan per corner with its own SDC and the
+ICG SE pins at 0), the long-wire slews (a buffer at each driver over the
+limit) and the early port leaves (a delay below each), and run P11 repeated
+the ECO from P10's route with them: the spike queue's port registers moved
+from 615 to 645 ps against the row port's 703 ps, 158 buffers went before
+52 shift-mode port-path pins, and the slew list fell from 14 pins to 4. Its
+SS session still read -77.4 ps of setup at SS after its route: the seven
+hold buffers on that register came from the first session's repair with the
+test controls at 1 (not from the SS session, as first read), and the SS
+session's clones and buffers were timed without wires, so its +10.5 ps was
+optimistic. Run P12, P10's route with the ECO of commit `f5ac0fe` (no
+test-controls repair, SS setup repair by sizes and flavours only, shift
+plans that include register endpoints), is running.
+On this machine (15 cores at 2.0 GHz) the tile's detailed route
 took 130 minutes and its ECO 101, each of the top's routes and ECO sessions
 60 to 90 minutes, and a sign-off run of the top 100 minutes, 88 of them in
 DRC.
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, electrical checks and clocks: P10's figures above; P11's ECO
-  is running.
+- Top timing, electrical checks and clocks: P10's and P11's figures above;
+  P12's ECO is running.
 - Top gate simulation: sign-off's gate simulation of the top passed 18 of
   18 runs on P8 once the bench held assertions off until the first core
-  reset was released (`runs/closure.rst`, section 6); it has not run on a
-  final top database. The weakness stays that a lane's schedule assertion
+  reset was released (`runs/closure.rst`, section 6), and 18 of 18 on
+  P10's final database (the sign-off run kept as a diagnostic). The weakness stays that a lane's schedule assertion
   is live from a random start until reset, in the RTL, and only the bench
   holds it off. A flag in the lane that holds the check off until the reset
   has acted was tried on commit `c71cc1b` and not kept: the tile's
