@@ -14,7 +14,7 @@ of its own. This document gives what the chip needs to place, clock, reset,
 test, supply and time it. Ports and registers are defined in the interface
 document (*Neuron update engine: interface*) and the function in the
 specification (*Neuron update engine: specification*). Figures that come
-from a build name their run (P7 to P10 for the top, T5 to T7 for the
+from a build name their run (P7 to P12 for the top, T5 to T7 for the
 tile, V4 for the tile's Vt ECO), whose records are in the run table. The
 tile is signed off (runs T7 and V4); the top is not (section 10).
 
@@ -220,11 +220,14 @@ of the cycle inside the block. ``rst_n`` and ``axi_rst_n`` have no budget
 and are bounded as in section 3.
 
 Before its ECO, run P10 missed hold at FF by up to 16.1 ps in the
-functional mode and 60.5 ps with the test controls at 1, on port, scan and
-SRAM input paths (section 10). These misses are counted with the minimum
-external delay of 0. The ECO's FF session repaired them to -2.4 ps, which
-its last FF session is there to mend; no sign-off run of the top after its
-ECO confirms that yet.
+functional mode, on port, scan and SRAM input paths (section 10). These
+misses are counted with the minimum external delay of 0. A sign-off run on
+P10's final database (a diagnostic run, not recorded) read functional hold
+of -6.8 ps at FF and, in the shift mode, -35.2, -23.2 and -13.4 ps at SS,
+TT and FF on the AXI input ports into the register block: in the shift mode
+every clocked port is timed against the core registers' clock, and the
+register block's clock, behind the divider's gate, arrives about 120 ps
+after theirs at SS. The ECO of runs P11 and P12 buffers those port paths.
 
 
 6 Supply and IR drop
@@ -364,19 +367,22 @@ of open items under the key given. Each can change a figure above.
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-neuron_engine:slack       After its route, run P10 missed setup at SS by 34.1 ps
-                          and hold at FF by 16.1 ps (func) and 60.5 ps (test
-                          controls at 1). Its ECO's FF session repaired hold to
-                          -2.4 ps; its SS session and last FF session had not
-                          ended when this was written.
-neuron_engine:electrical  23 pins over the slew limit at SS after P10's route,
-                          which the ECO's SS session repairs; not confirmed by
-                          a sign-off run.
-neuron_engine:clocks      Clock slew at TT of up to 80.4 ps against 60 ps on
-                          12 leaves, and port skew of 62.9 ps against 62.5 ps
-                          on three row-port registers, after P10's route and
-                          before the ECO that mends both.
-flat_timing               Not run on P8 to P10. Run P7 on T5 missed setup by 29.8
+neuron_engine:slack       After its ECO, run P10 missed setup at SS by 89.7 ps
+                          (paths from u_axi_regs.window_target behind seven
+                          hold buffers), functional hold at FF by 6.8 ps and
+                          shift-mode hold by up to 35.2 ps on the AXI input
+                          ports (sign-off run, not recorded). Run P11 missed
+                          setup at SS by 77.4 ps after its SS session; run
+                          P12 repeats the ECO with both causes taken out.
+neuron_engine:electrical  14 pins over the slew limit at SS after P10's ECO
+                          (sign-off run, not recorded), 4 after P11's SS
+                          session.
+neuron_engine:clocks      Port skew at SS of 73.5 ps against 62.5 ps after
+                          P10's ECO, the spike queue's port registers early
+                          (sign-off run, not recorded); clock slew at TT
+                          passed. The ECO of P11 and P12 delays the four
+                          spike-queue leaves by about 30 ps.
+flat_timing               Not run on P8 to P12. Run P7 on T5 missed setup by 29.8
                           ps at SS and hold by 15.5 ps at FF; the tile's output
                           drivers and views were fixed in T6.
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
