@@ -51,14 +51,14 @@ if {[info exists ::env(CLOCK_PLAN)]} {
 # 0, stopped at +0.06 ps before its route, and routing the repaired nets
 # moves a path's slack by several ps either way.
 #
-# Run P7 left 54 slews over the limit, on nets that the router made longer
-# than the global route's estimate after repair had left them 10% inside
-# it. On extracted wires a 20% margin covers what the reroute of the
-# repaired nets adds.
+# repair_design is not run here: its buffers go on nets that it times
+# without wires, and in P11 it left a BUFx2 on 29.9 fF of wire ahead of an
+# OR3x2 (150 ps of slew, 193.4 ps of delay) on the tile-1 path to the result
+# spine. A net over its limit on the extracted wires gets a BUFx12f at its
+# driver instead, and a resized cell's slew is timed on its net's wires.
 source $::env(FLOW_DIR)/top/eco_edits.tcl
 if {$corner eq "SS"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 20 -cap_margin 20
   eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   # Only sizes, flavours and pin swaps: a net that the resizer makes, splits

@@ -37,12 +37,12 @@ proc eco_driver_location {db_net} {
 # repair_design (worst 440.3 ps against 320 ps), each on a net that the
 # session did not change: a two-input AO22x2, the largest of its kind,
 # driving 52.6 fF of routed wire to a tile's input pin 100 ps away. A net
-# with a pin over its limit after repair_design gets a BUFx12f at its
+# with a pin over its slew or capacitance limit gets a BUFx12f at its
 # driver, which then drives the wire. Until the route, the timer still
 # gives the driver's net the old wire, so the session's own report of such
 # a net is not its result; the extraction after the route is.
 proc eco_buffer_slews {report} {
-  report_check_types -max_slew -violators > $report
+  report_check_types -max_slew -max_capacitance -violators > $report
   set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
