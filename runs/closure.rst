@@ -690,7 +690,7 @@ and, at FF, 19 endpoints from registers under 8 ps, two of them under 0
 session was stopped in its route, since the setup miss above needs the ECO
 to run again, and P11 has no sign-off run.
 
-The fixes (commit ``f5ac0fe``, run P12 on P10's route):
+The fixes (commits ``f5ac0fe`` and ``20ebfc1``, run P12 on P10's route):
 
 - The first FF session no longer repairs hold with the test controls at 1
   on the functional SDC.
@@ -702,3 +702,17 @@ The fixes (commit ``f5ac0fe``, run P12 on P10's route):
   what stays under the margin in that mode is its own; a pin whose setup
   slack cannot pay for its buffers is left and printed, for sign-off's
   shift mode to judge.
+- The SS session runs no repair_design: in P11 it left a BUFx2
+  (``wire17509``) on 29.9 fF of wire ahead of an ``OR3x2`` on the tile-1 path
+  to the result spine (150 ps of slew, 193.4 ps of delay, and the 347.9 ps
+  at the ``OR3x2``'s input that heads P11's slew list), a buffer that it had
+  sized on a net without wires. Nets over their slew or capacitance limit
+  on the extracted wires get a BUFx12f at their driver, as the ten AO22
+  nets did in P11.
+- P11's command-code path to ``u_step_sequencer.step[15]`` (-31.0 ps) runs
+  through four more buffers of the same test-controls repair
+  (``hold17474`` to ``hold17477``).
+
+P12's first FF session was started once with ``f5ac0fe`` alone and stopped
+after 24 minutes, in its route, to take ``20ebfc1`` in; the record goes on
+with its second start.

@@ -104,8 +104,9 @@ SS session still read -77.4 ps of setup at SS after its route: the seven
 hold buffers on that register came from the first session's repair with the
 test controls at 1 (not from the SS session, as first read), and the SS
 session's clones and buffers were timed without wires, so its +10.5 ps was
-optimistic. Run P12, P10's route with the ECO of commit `f5ac0fe` (no
-test-controls repair, SS setup repair by sizes and flavours only, shift
+optimistic. Run P12, P10's route with the ECO of commits `f5ac0fe` and `20ebfc1` (no
+test-controls repair, SS setup repair by sizes and flavours only, no
+repair_design at SS, shift
 plans that include register endpoints), is running.
 On this machine (15 cores at 2.0 GHz) the tile's detailed route
 took 130 minutes and its ECO 101, each of the top's routes and ECO sessions
