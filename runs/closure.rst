@@ -572,6 +572,12 @@ mutants, rtl, drc,
 levels, goals
 ====================  ========  =============================================
 
+.. image:: img/neuron_engine_p10_gds.png
+   :width: 640px
+
+The picture shows P10's GDS after its ECO (``flow/render.py``, M4 to M7 with
+the tiles' own wiring; the SRAMs are black boxes on the west side).
+
 Each finding was read in the reports and traced to its cause:
 
 - **Setup.** 194 of the 202 failing endpoints start at
