@@ -720,5 +720,46 @@ The fixes (commits ``f5ac0fe`` and ``20ebfc1``, run P12 on P10's route):
   (``hold17474`` to ``hold17477``).
 
 P12's first FF session was started once with ``f5ac0fe`` alone and stopped
-after 24 minutes, in its route, to take ``20ebfc1`` in; the record goes on
-with its second start.
+after 24 minutes, in its route, to take ``20ebfc1`` in. Its second start
+(74 minutes) made the same clock edits as P11's (17 nets renamed, three leaf
+drivers swapped, 14 leaf copies, four early leaves delayed, 13 port
+buffers), found the same 1,916 hold endpoints in the functional view and
+added 2,631 buffers and nothing more, and routed 4,881 nets from 3,140
+violations to 335, 285, 12 and 0; setup at FF was +283.8 ps on its
+extraction.
+
+Without the test-controls buffers, the SS session found three setup
+endpoints under 0 at SS, where P10 and P11 had 414. Its sizing-only repair
+(five cells up, three pin swaps) stopped at +2.6 ps on
+``u_result_spine.data_out[67]``, a tile-1 path, short of its 10 ps margin.
+Sixteen nets over the slew limit on the extracted wires (the ten AO22 nets
+into the tiles, the worst 440.9 ps, and six more) got a BUFx12f at their
+drivers, it added no hold buffer at SS, and the shift plans put 483 buffers
+before 385 pins: 49, 42 and 382 endpoints at SS, TT and FF, the FF ones
+mostly from ``u_param_loader``'s and ``u_axi_regs``' registers, none left
+for its setup. It rerouted 896 nets, from 1,733 violations after the first
+pass to 0, and took 67 minutes. Its report on the new extraction:
+
+=====================================  ==================  ==================  ==================
+Figure at SS, functional               P10's SS session    P11's SS session    P12's SS session
+=====================================  ==================  ==================  ==================
+Setup                                  -89.8 ps, 202       -77.4 ps, 219       -56.2 ps, 10
+                                       endpoints           endpoints           endpoints
+Setup TNS                              -5,262.9 ps         -5,966.4 ps         -227.0 ps
+Pins over the slew limit               14 (440.3 ps)       4 (347.9 ps)        5 (349.1 ps)
+=====================================  ==================  ==================  ==================
+
+Nine of the ten setup endpoints start at ``u_current_memory.next_memory``
+and end on an input of the SRAM ``u_current_memory.u_current1.u_macro``; the
+tenth is a tile-3 path to the result spine. On the worst, the last stage is
+a shift-mode buffer (``shift_hold_22017681``, BUFx2) that drives 25.1 fF in
+143.9 ps: ``eco_shift_hold`` places its buffers at the endpoint's cell
+origin, which for an SRAM pin is the macro's corner and not the pin, so the
+buffer drives the wire to the pin, and its setup guard assumed twice the
+plan's 20.2 ps. Four of the five slews are at the inputs of shift-mode
+buffers and of two placement buffers beside them; the fifth is at the limit
+(320.0 ps). The next step is to place each shift-mode buffer at its pin's
+own box and to count its wire in the guard; that change is an input of
+every ECO session. The last FF session (8 ps margin, with the shift plans
+of this database) was running at the end of this record, and P12 has no
+sign-off run yet.

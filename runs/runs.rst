@@ -52,7 +52,8 @@ P10    e7421d8    top     detailed route,     -34.1 ps   -78.8 ps      -16.1 ps 
                                                                                                   40 open nets
 P11    accd193    top     P10's route, ECO    -77.4 ps   -5,966 ps     -         -         0      SS session's report;     ``closure.rst``
                           (FF, SS sessions)                                                       check session stopped
-P12    20ebfc1    top     P10's route, ECO    -          -             -         -         -      ECO running              ``closure.rst``
+P12    20ebfc1    top     P10's route, ECO    -56.2 ps   -227.0 ps     -         -         0      SS session's report;     ``closure.rst``
+                          (FF, SS sessions)                                                       last session running
 V4     521c9c6    tile    Vt ECO on T7,       +18.1 ps   0             +11.4 ps  -         0      4.4% SLVT, 86.9% RVT     ``vt-eco.rst``
                           signoff PASS
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================

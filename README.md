@@ -22,8 +22,9 @@ off), and
 run P10 of the top (built from an empty build folder on commit `e7421d8`,
 its ECO on `bb8b523`; a sign-off run on its GDS, made before its last ECO
 session was found to have left 40 nets without wires, was kept as a
-diagnostic and not recorded), and run P11, P10's route with the ECO of
-commit `accd193` (`runs/closure.rst` sections 12 and 13). P8's figures (stages of
+diagnostic and not recorded), and runs P11 and P12, P10's route with the ECO
+of commits `accd193` and `f5ac0fe` plus `20ebfc1` (`runs/closure.rst`
+sections 12 and 13). P8's figures (stages of
 `5152e5f` to `22df507`) are sign-off's physical checks. The RTL is frozen
 at commit `ed92c62`.
 
@@ -35,7 +36,7 @@ at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
-| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded) and -77.4 ps after P11's SS session, most endpoints behind seven hold buffers of the first ECO session's test-controls view on one register | P10, P11 |
+| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded) and -77.4 ps after P11's SS session, most endpoints behind seven hold buffers of the first ECO session's test-controls view on one register; -56.2 ps on 10 endpoints after P12's SS session | P10, P11, P12 |
 | Top hold | met | after the ECO (sign-off, not recorded): -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time | P10 |
 | Top slew and capacitance | within the Liberty limits | 14 pins over the slew limit at SS after the ECO (worst 440.3 ps against 320 ps; sign-off, not recorded) | P10 |
 | Top clock slew at TT | at most 60 ps | passed after the ECO (sign-off, not recorded); 80.4 ps on the worst leaf after the route | P10 |
@@ -104,18 +105,22 @@ SS session still read -77.4 ps of setup at SS after its route: the seven
 hold buffers on that register came from the first session's repair with the
 test controls at 1 (not from the SS session, as first read), and the SS
 session's clones and buffers were timed without wires, so its +10.5 ps was
-optimistic. Run P12, P10's route with the ECO of commits `f5ac0fe` and `20ebfc1` (no
-test-controls repair, SS setup repair by sizes and flavours only, no
-repair_design at SS, shift
-plans that include register endpoints), is running.
+optimistic. Run P12, P10's route with the ECO of commits `f5ac0fe` and
+`20ebfc1` (no test-controls repair, SS setup repair by sizes and flavours
+only, no repair_design at SS, shift plans that include register endpoints),
+came to -56.2 ps of setup at SS on 10 endpoints after its SS session (TNS
+-227.0 ps, against -5,966.4 ps in P11): nine are inputs of one SRAM behind
+shift-mode buffers that the ECO placed at the SRAM's corner instead of its
+pin, the tenth a tile-3 path. Its last FF session was running at the end of
+this session, and P12 has no sign-off run yet.
 On this machine (15 cores at 2.0 GHz) the tile's detailed route
 took 130 minutes and its ECO 101, each of the top's routes and ECO sessions
 60 to 90 minutes, and a sign-off run of the top 100 minutes, 88 of them in
 DRC.
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, electrical checks and clocks: P10's and P11's figures above;
-  P12's ECO is running.
+- Top timing, electrical checks and clocks: P10's, P11's and P12's figures
+  above; P12's last ECO session and its sign-off run had not ended.
 - Top gate simulation: sign-off's gate simulation of the top passed 18 of
   18 runs on P8 once the bench held assertions off until the first core
   reset was released (`runs/closure.rst`, section 6), and 18 of 18 on
