@@ -377,11 +377,6 @@ neuron_engine:slack       After its ECO, run P10 missed setup at SS by 89.7 ps
 neuron_engine:electrical  14 pins over the slew limit at SS after P10's ECO
                           (sign-off run, not recorded), 4 after P11's SS
                           session.
-neuron_engine:clocks      Port skew at SS of 73.5 ps against 62.5 ps after
-                          P10's ECO, the spike queue's port registers early
-                          (sign-off run, not recorded); clock slew at TT
-                          passed. The ECO of P11 and P12 delays the four
-                          spike-queue leaves by about 30 ps.
 flat_timing               Not run on P8 to P12. Run P7 on T5 missed setup by 29.8
                           ps at SS and hold by 15.5 ps at FF; the tile's output
                           drivers and views were fixed in T6.

@@ -760,6 +760,28 @@ plan's 20.2 ps. Four of the five slews are at the inputs of shift-mode
 buffers and of two placement buffers beside them; the fifth is at the limit
 (320.0 ps). The next step is to place each shift-mode buffer at its pin's
 own box and to count its wire in the guard; that change is an input of
-every ECO session. The last FF session (8 ps margin, with the shift plans
-of this database) was running at the end of this record, and P12 has no
-sign-off run yet.
+every ECO session.
+
+The last FF session found no functional hold endpoint under 8 ps at FF and
+its shift plans none under 8 ps at any corner, so it kept the SS session's
+database and extraction (75 seconds), and fill and GDS followed. A run of
+``signoff run signoff/neuron_engine.toml --only slack,electrical,clocks``
+on P12's GDS (its own folder; an ``--only`` run is no sign-off, and nothing
+was recorded) gave:
+
+====================  ========  =============================================
+Check                 Result    Finding
+====================  ========  =============================================
+slack                 41 of 42  setup at SS -56.2 ps, 10 of 11,451 endpoints
+                                (TNS -227.0 ps), as above; every hold check,
+                                both modes at SS, TT and FF, passed
+electrical            11 of 13  5 pins over the slew limit at SS in both
+                                modes, worst ``shift_hold_48017941/A``
+                                349.1 ps
+clocks                pass      port skew and clock slew passed; the only
+                                failing item is the pending row for clocks,
+                                which nothing fails under any more and which
+                                is taken off the list
+====================  ========  =============================================
+
+P12 has no full sign-off run yet.

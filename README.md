@@ -37,10 +37,10 @@ at commit `ed92c62`.
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
 | Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded) and -77.4 ps after P11's SS session, most endpoints behind seven hold buffers of the first ECO session's test-controls view on one register; -56.2 ps on 10 endpoints after P12's SS session | P10, P11, P12 |
-| Top hold | met | after the ECO (sign-off, not recorded): -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time | P10 |
+| Top hold | met | after P10's ECO: -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time; every hold check passed on P12 (sign-off's timing checks, `--only` run) | P10, P12 |
 | Top slew and capacitance | within the Liberty limits | 14 pins over the slew limit at SS after the ECO (worst 440.3 ps against 320 ps; sign-off, not recorded) | P10 |
-| Top clock slew at TT | at most 60 ps | passed after the ECO (sign-off, not recorded); 80.4 ps on the worst leaf after the route | P10 |
-| Top port skew at SS | at most 62.5 ps | 73.5 ps after the ECO (sign-off, not recorded): the spike queue's 84 port registers early; P11's clock plan delays their four leaves | P10 |
+| Top clock slew at TT | at most 60 ps | passed after P10's and P12's ECO (sign-off's clock checks); 80.4 ps on the worst leaf after the route | P10, P12 |
+| Top port skew at SS | at most 62.5 ps | 73.5 ps after P10's ECO (the spike queue's port registers early); passed on P12 after its clock plan delayed their four leaves (sign-off's clock checks, `--only` run) | P10, P12 |
 | Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
 | Top DRC, LVS, equivalence | clean | DRC and equivalence passed (signoff) in P7, P8 and P10; LVS passed in P7 and P8 and failed in P10 on the 40 nets without wires | P7, P8, P10 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T7 |
@@ -111,16 +111,18 @@ only, no repair_design at SS, shift plans that include register endpoints),
 came to -56.2 ps of setup at SS on 10 endpoints after its SS session (TNS
 -227.0 ps, against -5,966.4 ps in P11): nine are inputs of one SRAM behind
 shift-mode buffers that the ECO placed at the SRAM's corner instead of its
-pin, the tenth a tile-3 path. Its last FF session was running at the end of
-this session, and P12 has no sign-off run yet.
+pin, the tenth a tile-3 path. Its last FF session had nothing to mend, and
+sign-off's timing checks on its GDS (`--only slack,electrical,clocks`, no
+sign-off run) passed every hold check in both modes at every corner, port
+skew and clock slew, and failed that setup and 5 slews (worst 349.1 ps).
 On this machine (15 cores at 2.0 GHz) the tile's detailed route
 took 130 minutes and its ECO 101, each of the top's routes and ECO sessions
 60 to 90 minutes, and a sign-off run of the top 100 minutes, 88 of them in
 DRC.
 Open, each with its figure in `signoff/pending`:
 
-- Top timing, electrical checks and clocks: P10's, P11's and P12's figures
-  above; P12's last ECO session and its sign-off run had not ended.
+- Top setup and electrical checks: P12's figures above; P12 has no full
+  sign-off run.
 - Top gate simulation: sign-off's gate simulation of the top passed 18 of
   18 runs on P8 once the bench held assertions off until the first core
   reset was released (`runs/closure.rst`, section 6), and 18 of 18 on
