@@ -141,6 +141,11 @@ TOP_ECO_HOLD_MARGIN := 15
 TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_SS_HOLD_MARGIN := 0
 
+# The SS session buffers the drivers of nets whose pins come within 10 ps of
+# the 320 ps slew limit, since routing the nets around them moves a slew by
+# a few ps (run P12: an AO22x2 into a tile at 320.005 ps in sign-off).
+TOP_ECO_SLEW_MARGIN := 10
+
 # The SS session's faster flavours and buffers shorten some paths at FF,
 # which it cannot see. A last FF session mends only the endpoints that they
 # brought under 8 ps, still above the flat gap, so that drift inside the
@@ -198,7 +203,7 @@ top-eco: top-route
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ff_drc.rpt \
 	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_SS_HOLD_MARGIN) \
-	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SHIFT_PLAN="$(call shift_plans,5_4_shift_plan)" \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SHIFT_PLAN="$(call shift_plans,5_4_shift_plan)" \
 	  SHIFT_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ss,5_4_shift_check,$(TOP_ECO_CHECK_HOLD_MARGIN))

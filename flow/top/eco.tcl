@@ -59,7 +59,7 @@ if {[info exists ::env(CLOCK_PLAN)]} {
 source $::env(FLOW_DIR)/top/eco_edits.tcl
 if {$corner eq "SS"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt
+  eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   # Only sizes, flavours and pin swaps: a net that the resizer makes, splits
   # or merges has no extracted wires and no estimate in this session (SPEF

@@ -41,8 +41,17 @@ proc eco_driver_location {db_net} {
 # driver, which then drives the wire. Until the route, the timer still
 # gives the driver's net the old wire, so the session's own report of such
 # a net is not its result; the extraction after the route is.
-proc eco_buffer_slews {report} {
+#
+# Pins within MARGIN (ps) of the library's 320 ps slew limit count as over
+# it. In run P12, _46840_/Y (an AO22x2 into a tile) read under the limit
+# before the SS session and 320.005 ps in sign-off after it, on a net that
+# the session had not changed: routing the nets around it moves a slew by
+# a few ps. The tighter limit holds for the selection only.
+proc eco_buffer_slews {report margin} {
+  set limit 320.0
+  set_max_transition [expr {$limit - $margin}] [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report
+  set_max_transition $limit [current_design]
   set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -119,10 +128,16 @@ proc eco_shift_hold {plans margin setup_keep} {
       incr skipped
       continue
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    # At the pin itself: run P12 put these buffers at the cell's origin,
+    # which for an SRAM's data input is its lower-left corner, away from
+    # the pin: shift_hold_22017681 stood 84 um (Manhattan) from its pin,
+    # wd_in[89] of u_current1, whose driver is 3 um from that pin. It drove
+    # 25.1 fF of wire back to the pin in 143.9 ps at SS. Nine SRAM inputs
+    # missed setup by up to 56.2 ps, and two drivers' nets, stretched to
+    # reach such buffers, gave four pins 326 to 349 ps of slew.
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [$inst getLocation]
-    set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     for {set i 0} {$i < $need($pin_name)} {incr i} {
       insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
         -buffer_name shift_hold_$added -net_name shift_hold_net_$added
