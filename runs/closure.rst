@@ -785,3 +785,68 @@ clocks                pass      port skew and clock slew passed; the only
 ====================  ========  =============================================
 
 P12 has no full sign-off run yet.
+
+Run P13: shift-mode buffers at their pins
+-----------------------------------------
+
+Commit ``17d8086`` changed two things in ``eco_edits.tcl``, both inputs of
+every ECO session, so P13 repeated P12's three sessions on P10's route:
+
+- ``eco_shift_hold`` places each buffer at the centre of its pin's box, not
+  at the pin's cell origin. On P12's database the pin ``wd_in[89]`` of
+  ``u_current1`` lies at (66.4, 261.4) um and its driver 3 um away, while
+  the buffer stood at (49.7, 194.1) um, 84 um away.
+- ``eco_buffer_slews`` lists pins within 10 ps of the 320 ps slew limit, by
+  a design-wide ``set_max_transition`` of 310 ps for its report, restored
+  to 320 ps after it.
+
+The FF session repeated P12's (2,662 cells added, 4,881 nets rerouted, 0
+violations, 79 minutes). The SS session added 44 slew buffers and 483
+shift-mode buffers at 385 pins, none left for its setup, sized eight cells
+and swapped two pins (its estimate: +10.8 ps on
+``u_result_spine.data_out[67]``), rerouted 954 nets to 0 violations and took
+71 minutes. The last FF session had nothing to mend and kept the database.
+A run of ``signoff run signoff/neuron_engine.toml --only
+slack,electrical,clocks`` on P13's GDS (its own folder, no sign-off,
+nothing recorded):
+
+====================  ========  =============================================
+Check                 Result    Finding
+====================  ========  =============================================
+slack                 41 of 42  setup at SS -8.7 ps on 1 of 11,451 endpoints
+                                (P12: -56.2 ps on 10); every hold check, both
+                                modes at SS, TT and FF, passed (worst
+                                +14.3 ps)
+electrical            13 of 14  no pin over a limit; the one failing item is
+                                the pending row for electrical, which is
+                                taken off the list
+clocks                pass      port skew and clock slew passed
+====================  ========  =============================================
+
+The last setup endpoint is ``u_tile1/rec_out_valid`` to
+``u_result_spine.data_out[64]``, the tile-1 path that P7 already missed. The
+tile's output arrives at 940.6 ps (533.7 ps after its clock pin), and on the
+way a BUFx12f slew buffer (``slew_buffer_2417469``), placed at its driver,
+drives 40.6 fF of wire to an ``OR3x2`` whose delay is then 164.5 ps. A slew
+buffer at the driver moves the long wire behind it but does not shorten it;
+the next step for this net is a buffer part-way along the wire, or the
+``OR3x2`` moved to the spine's side, and a setup margin for the SS session
+that covers the 19.5 ps by which the route took back its estimate.
+
+**Weakness found.** The SS session's electrical reports list 207 pins over
+the limit after its route, 193 of them tile input pins (``param_data``,
+``param_addr``, ``rec_in_data``, ``scan_in``) with slews of up to 1,652.9 ps
+at SS (``u_tile6/param_data[7]``). The design-wide limit of the session made
+these visible: the tile's Liberty views carry no ``max_transition`` on their
+input pins, so neither the flow nor sign-off judges the slew at a tile's
+input, and the tile's own timing assumed a BUFx2 driving 5 fF there. The
+44 slew buffers went to the drivers of such nets and did not bring the pin
+slews down, since the wire itself is long. This is open: the tile's views
+need the input pins' slew limit, and the top's nets into the tiles need
+repair against it (the ``param_`` nets are the longest). The session
+reports' electrical lists are therefore not sign-off's, which judges the
+library's pins alone. The 10 ps slew margin itself is kept as the run used
+it; a per-pin margin that leaves the views' own limits in force is the
+next change.
+
+P13 has no full sign-off run.

@@ -54,6 +54,8 @@ P11    accd193    top     P10's route, ECO    -77.4 ps   -5,966 ps     -        
                           (FF, SS sessions)                                                       check session stopped
 P12    20ebfc1    top     P10's route, ECO    -56.2 ps   -227.0 ps     -         -         0      SS session's report;     ``closure.rst``
                           (FF, SS sessions)                                                       last session running
+P13    17d8086    top     P10's route, ECO    -8.7 ps    -8.7 ps       +14.3 ps  -         0      sign-off's timing        ``closure.rst``
+                          (three sessions)                                                        checks (``--only``)
 V4     521c9c6    tile    Vt ECO on T7,       +18.1 ps   0             +11.4 ps  -         0      4.4% SLVT, 86.9% RVT     ``vt-eco.rst``
                           signoff PASS
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================

@@ -23,8 +23,8 @@ run P10 of the top (built from an empty build folder on commit `e7421d8`,
 its ECO on `bb8b523`; a sign-off run on its GDS, made before its last ECO
 session was found to have left 40 nets without wires, was kept as a
 diagnostic and not recorded), and runs P11 and P12, P10's route with the ECO
-of commits `accd193` and `f5ac0fe` plus `20ebfc1` (`runs/closure.rst`
-sections 12 and 13). P8's figures (stages of
+of commits `accd193` and `f5ac0fe` plus `20ebfc1`, and run P13, the same
+with commit `17d8086` (`runs/closure.rst` sections 12 and 13). P8's figures (stages of
 `5152e5f` to `22df507`) are sign-off's physical checks. The RTL is frozen
 at commit `ed92c62`.
 
@@ -36,9 +36,9 @@ at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +36.9 / +20.6 / +11.4 ps (signoff) | T7 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.136% VSS against 1%; gate simulation 18 of 18 | T7 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.9% RVT; leakage at TT 0.0421 mW against 0.1566 mW; SIGNOFF PASS | V4 |
-| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded) and -77.4 ps after P11's SS session, most endpoints behind seven hold buffers of the first ECO session's test-controls view on one register; -56.2 ps on 10 endpoints after P12's SS session | P10, P11, P12 |
-| Top hold | met | after P10's ECO: -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time; every hold check passed on P12 (sign-off's timing checks, `--only` run) | P10, P12 |
-| Top slew and capacitance | within the Liberty limits | 14 pins over the slew limit at SS after the ECO (worst 440.3 ps against 320 ps; sign-off, not recorded) | P10 |
+| Top setup, SS | met | -34.1 ps after the route; -89.7 ps after the ECO (sign-off, not recorded) and -77.4 ps after P11's SS session, most endpoints behind seven hold buffers of the first ECO session's test-controls view on one register; -56.2 ps on 10 endpoints after P12's SS session; -8.7 ps on 1 endpoint (a tile-1 path to the result spine) on P13's GDS (sign-off's timing checks, `--only` run) | P10, P11, P12, P13 |
+| Top hold | met | after P10's ECO: -6.8 ps functional at FF; shift mode -35.2, -23.2 and -13.4 ps at SS, TT and FF on the AXI input ports, which the ECO did not time; every hold check passed on P12 and on P13 (worst +14.3 ps; sign-off's timing checks, `--only` run) | P10, P12, P13 |
+| Top slew and capacitance | within the Liberty limits | 14 pins over the slew limit at SS after P10's ECO (worst 440.3 ps against 320 ps; sign-off, not recorded); none on P13 (sign-off's electrical checks, `--only` run), which judge library pins only: tile input pins reach 1,652.9 ps at SS, unjudged, since the tile's views carry no slew limit | P10, P13 |
 | Top clock slew at TT | at most 60 ps | passed after P10's and P12's ECO (sign-off's clock checks); 80.4 ps on the worst leaf after the route | P10, P12 |
 | Top port skew at SS | at most 62.5 ps | 73.5 ps after P10's ECO (the spike queue's port registers early); passed on P12 after its clock plan delayed their four leaves (sign-off's clock checks, `--only` run) | P10, P12 |
 | Top IR drop | at most 2% | VSS 0.88%, VDD 0.86% (signoff; P7 had 5.7% on VSS) | P8 |
@@ -115,14 +115,24 @@ pin, the tenth a tile-3 path. Its last FF session had nothing to mend, and
 sign-off's timing checks on its GDS (`--only slack,electrical,clocks`, no
 sign-off run) passed every hold check in both modes at every corner, port
 skew and clock slew, and failed that setup and 5 slews (worst 349.1 ps).
+Run P13 (commit `17d8086`) placed those buffers at their pins: sign-off's
+timing checks on its GDS (`--only`, no sign-off run) passed every hold and
+electrical check, port skew and clock slew, and setup at SS missed by
+-8.7 ps on one endpoint, `u_tile1/rec_out_valid` to
+`u_result_spine.data_out[64]`, behind a slew buffer at its driver that
+drives 40.6 fF of wire to an `OR3x2`.
 On this machine (15 cores at 2.0 GHz) the tile's detailed route
 took 130 minutes and its ECO 101, each of the top's routes and ECO sessions
 60 to 90 minutes, and a sign-off run of the top 100 minutes, 88 of them in
 DRC.
 Open, each with its figure in `signoff/pending`:
 
-- Top setup and electrical checks: P12's figures above; P12 has no full
-  sign-off run.
+- Top setup: P13's -8.7 ps above; P13 has no full sign-off run.
+- Slew at the tiles' input pins: up to 1,652.9 ps at SS on the `param_`
+  nets in P13 (and up to 652 ps on `scan_in`, 515 ps on `rec_in_data`),
+  judged by neither the flow nor sign-off, since the tile's Liberty views
+  carry no `max_transition` on their inputs, while the tile was timed with
+  a BUFx2 driving its pins (`runs/closure.rst`, section 13, run P13).
 - Top gate simulation: sign-off's gate simulation of the top passed 18 of
   18 runs on P8 once the bench held assertions off until the first core
   reset was released (`runs/closure.rst`, section 6), and 18 of 18 on
@@ -134,7 +144,7 @@ Open, each with its figure in `signoff/pending`:
   54,247 with the flag and the check left out of synthesis by a define),
   since any change of the lane's source reorders the mapping, so the fix
   needs both levels built and signed off again from synthesis.
-- Flat timing has not been run on P8 to P11.
+- Flat timing has not been run on P8 to P13.
 - The nine bench runs take 58 to 78 s against the 40 s that `signoff`
   advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
