@@ -200,7 +200,7 @@ tile-views: $(if $(filter $(TILE)/6_final.odb,$(VIEW_ODB)),tile-final)
 	@rm -f $(VIEW_DIR)/READY
 	for corner in SS TT FF; do \
 	  $(STAMP) $(TILE)/5_views_$$corner.stamp --log $(TILE)/logs/5_views_$$corner.log \
-	    --inputs $(VIEW_ODB) $(VIEW_SPEF) $(TILE_SDC) $(COMMON) flow/tile/views.tcl \
+	    --inputs $(VIEW_ODB) $(VIEW_SPEF) $(TILE_SDC) $(COMMON) flow/view_limits.tcl flow/tile/views.tcl \
 	    --outputs $(VIEW_DIR)/neuron_tile_$$corner.lib $(VIEW_DIR)/neuron_tile_$${corner}_insertion.txt -- \
 	    env CORNER=$$corner ODB_IN=$(VIEW_ODB) SPEF="$(VIEW_SPEF)" SDC=$(TILE_SDC) VIEW_DIR=$(VIEW_DIR) \
 	    $(OPENROAD) flow/tile/views.tcl || exit 1; \

@@ -5,12 +5,12 @@
 CI_OUT := build/ci
 
 .PHONY: ci ci-python ci-tile-bench ci-explog ci-function-top ci-function-tile \
-        ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan ci-doc ci-vteco
+        ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan ci-doc ci-vteco ci-views
 
 # The two function checks take longest, so they start first and the flow
 # runs beside them.
 ci: ci-function-top ci-function-tile ci-python ci-tile-bench ci-explog ci-flow \
-    ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan ci-doc ci-vteco
+    ci-early-tile ci-early-top ci-floorplan ci-vtmix ci-fourstate ci-scan ci-doc ci-vteco ci-views
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
@@ -33,6 +33,10 @@ ci-doc:
 # View comparison of the Vt-swap ECO, with its damaged-view cases
 ci-vteco:
 	python3 -m pytest -q -p no:cacheprovider tests/vteco
+
+# Slew limit on the inputs of the timing views, with its bad-input cases
+ci-views:
+	python3 -m pytest -q -p no:cacheprovider tests/views
 
 # Four-state run after reset at both levels, with its lost-reset cases
 ci-fourstate:

@@ -333,6 +333,16 @@ File                        Content
 ``MANIFEST.json``           files, source database and commit
 ==========================  ==================================================
 
+Each input pin of a ``LEVEL_CORNER.lib`` view carries a ``max_transition``
+of the cell library's limit (320 ps at every corner), written by
+``flow/view_limits.tcl``: each input drives a standard cell's input, a
+buffer beside the pin wherever its loads are not all buffers, and the
+level was timed and signed off for no more than that limit there. The
+chip must keep the slew at every input pin within it. The tile's views
+have carried this limit since run T8; in earlier runs they had none, and
+P13's top delivered up to 1,652.9 ps at SS to the tiles' ``param_data``
+pins, judged by neither the flow nor sign-off.
+
 The shift mode has no timing model. The kit's clock gates carry a condition
 on their falling output arc that disables it under the shift mode's case
 analysis, so a shift view of the tile would have no path from ``scan_in``

@@ -72,7 +72,7 @@ define handoff_level
 	    name=$(1)_$$corner; [ $$mode = func ] || name=$(1)_$${mode}_$$corner; \
 	    $(STAMP) $(HANDOFF_WORK)/$(1)/view_$${mode}_$$corner.stamp --log $(HANDOFF_WORK)/$(1)/view_$${mode}_$$corner.log \
 	      --inputs $(3) $(HANDOFF_OUT)/$(1)/$(1)_$$corner.spef $(HANDOFF_WORK)/$(1)/$(1).$$mode.view.sdc \
-	        $(subst %CORNER%,$$corner,$(5)) flow/common.tcl flow/handoff/view.tcl \
+	        $(subst %CORNER%,$$corner,$(5)) flow/common.tcl flow/view_limits.tcl flow/handoff/view.tcl \
 	      --outputs $(HANDOFF_OUT)/$(1)/$$name.lib $(HANDOFF_OUT)/$(1)/$$name.clocks -- \
 	      env CORNER=$$corner MODE=$$mode VIEW_NAME=$$name ODB_IN=$(3) SPEF=$(HANDOFF_OUT)/$(1)/$(1)_$$corner.spef \
 	      VIEW_SDC=$(HANDOFF_WORK)/$(1)/$(1).$$mode.view.sdc HANDOFF_DIR=$(HANDOFF_OUT)/$(1) MACRO_LIBERTY="$(5)" \

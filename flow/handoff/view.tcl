@@ -62,3 +62,7 @@ foreach clock [all_clocks] {
 }
 
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name $design $view.lib
+
+# Inputs carry the cell library's slew limit (view_limits.tcl)
+source $::env(FLOW_DIR)/view_limits.tcl
+limit_input_slews $view.lib

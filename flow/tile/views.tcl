@@ -29,6 +29,10 @@ if {$::env(SPEF) ne ""} {
 
 set views $::env(VIEW_DIR)
 write_timing_model -library_name neuron_tile_$corner -cell_name neuron_tile $views/neuron_tile_$corner.lib
+
+# Inputs carry the cell library's slew limit (view_limits.tcl)
+source $::env(FLOW_DIR)/view_limits.tcl
+limit_input_slews $views/neuron_tile_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/neuron_tile.lef
 }

@@ -175,7 +175,9 @@ with its checks, `signoff run --early` on both levels, the floorplan and scan
 check, the Vt-mix check (`flow/check_vt_mix.py`) on the stitched tile, a
 four-state Icarus run of both levels after reset (`tests/fourstate`), in
 which no control output may be unknown, and the scan shift simulation of the
-stitched tile with its crossed- and open-chain cases (`tests/scan`).
+stitched tile with its crossed- and open-chain cases (`tests/scan`), and
+the test of the slew limit that the view writers put on every input of a
+timing view, with its bad-input cases (`tests/views`).
 
 | Command | What it does |
 |---|---|
@@ -207,7 +209,7 @@ The project needs these tools, installed on the machine:
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | top-level testbench and the behavioural SRAM models |
 | `model/` | bit-exact reference model (Python) |
-| `tests/` | case files and their generator, model tests, tile bench, exp/log check, floorplan, Vt-mix, four-state, scan shift and flat timing tests |
+| `tests/` | case files and their generator, model tests, tile bench, exp/log check, floorplan, Vt-mix, four-state, scan shift, view-limit and flat timing tests |
 | `constraints/` | SDC per level and mode |
 | `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO, fill, stream, view and check scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
