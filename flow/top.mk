@@ -97,7 +97,7 @@ top-place: top-pdn
 # Signals use M7 over the tiles, whose abstracts block M1 to M6.
 TOP_STAGE_ENV := $(TOP_ENV) SDC=$(TOP_SDC) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
                  MAX_DISPLACEMENT="150 150"
-TOP_STAGE_TCL := flow/common.tcl flow/report.tcl $(TILE_CORNERS) $(TOP_SDC) \
+TOP_STAGE_TCL := flow/common.tcl flow/report.tcl $(TILE_CORNERS) $(TOP_SDC) flow/top/hold_modes.tcl \
                  $(TILE_VIEWS)/neuron_tile_SS.lib $(TILE_VIEWS)/neuron_tile_FF.lib
 TOP_SETUP_MARGIN := 20
 TOP_HOLD_MARGIN  := 10
@@ -137,13 +137,16 @@ TOP_ECO_HOLD_MARGIN := 15
 # repairs only hold misses, since a hold buffer that it adds after its setup
 # repair costs setup that nothing repairs later (P10's SS session buffered
 # seven endpoints at +6.3 ps). The endpoints of the shift-mode plans get
-# buffers to the margin of their session.
-TOP_ECO_SETUP_MARGIN := 10
+# buffers to the margin of their session. The margin is 25 ps: in run P13
+# the session's estimate of +10.8 ps on the tile-1 paths to the result spine
+# read -8.7 ps on the extraction after its route, 19.5 ps back.
+TOP_ECO_SETUP_MARGIN := 25
 TOP_ECO_SS_HOLD_MARGIN := 0
 
-# The SS session buffers the drivers of nets whose pins come within 10 ps of
-# the 320 ps slew limit, since routing the nets around them moves a slew by
-# a few ps (run P12: an AO22x2 into a tile at 320.005 ps in sign-off).
+# The SS session buffers the nets whose pins come within 10 ps of their
+# slew limit (the cells' 320 ps, and the same on the tiles' inputs in their
+# views), since routing the nets around them moves a slew by a few ps (run
+# P12: an AO22x2 into a tile at 320.005 ps in sign-off).
 TOP_ECO_SLEW_MARGIN := 10
 
 # The SS session's faster flavours and buffers shorten some paths at FF,

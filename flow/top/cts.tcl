@@ -375,7 +375,8 @@ report_clock_latency -digits 1 > $::env(REPORT_DIR)/5_1_cts_built_latency.txt
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-repair_hold_modes $::env(HOLD_MARGIN)
+source $::env(FLOW_DIR)/top/hold_modes.tcl
+repair_hold_top_modes $::env(HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -42,11 +42,50 @@ proc eco_driver_location {db_net} {
 # gives the driver's net the old wire, so the session's own report of such
 # a net is not its result; the extraction after the route is.
 #
-# Pins within MARGIN (ps) of the library's 320 ps slew limit count as over
-# it. In run P12, _46840_/Y (an AO22x2 into a tile) read under the limit
-# before the SS session and 320.005 ps in sign-off after it, on a net that
-# the session had not changed: routing the nets around it moves a slew by
-# a few ps. The tighter limit holds for the selection only.
+# Pins within MARGIN (ps) of their slew limit count as over it. In run P12,
+# _46840_/Y (an AO22x2 into a tile) read under the limit before the SS
+# session and 320.005 ps in sign-off after it, on a net that the session had
+# not changed: routing the nets around it moves a slew by a few ps. The
+# tighter limit, a design-wide set_max_transition, holds for the selection
+# only; OpenSTA takes the lower of it and a pin's own limit.
+#
+# A tile's input pin has the cell library's limit in the tile's views. In
+# run P13, whose views had none, the design-wide limit listed 193 such pins
+# (up to 1,652.9 ps on u_tile6/param_data[7]), and a buffer at their nets'
+# drivers left the long wire behind it as it was. A block's input pin over
+# the limit therefore gets a BUFx12f of its own part-way along the wire,
+# halfway between the driver and the pin and outside every block, which
+# drives that pin alone; the driver then sees the first half of the wire.
+proc eco_block_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  return $boxes
+}
+
+# A point moved out of any block that it lies in, to 2 um beyond the
+# block's nearest edge (blocks do not touch)
+proc eco_outside_blocks {x y boxes} {
+  set clearance 2.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+    set moves [list [list [expr {$x - $x1}] [expr {$x1 - $clearance}] $y] \
+                    [list [expr {$x2 - $x}] [expr {$x2 + $clearance}] $y] \
+                    [list [expr {$y - $y1}] $x [expr {$y1 - $clearance}]] \
+                    [list [expr {$y2 - $y}] $x [expr {$y2 + $clearance}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+    break
+  }
+  return [list $x $y]
+}
+
 proc eco_buffer_slews {report margin} {
   set limit 320.0
   set_max_transition [expr {$limit - $margin}] [current_design]
@@ -56,6 +95,7 @@ proc eco_buffer_slews {report margin} {
   set lines [split [read $handle] "\n"]
   close $handle
   set nets {}
+  set block_pins {}
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [eco_pin $name]
@@ -63,14 +103,36 @@ proc eco_buffer_slews {report margin} {
     if {$term eq "NULL"} {
       set db_net [[[ord::get_db_block] findBTerm $name] getNet]
     } else {
-      # A pin of a tile or an SRAM is a load: its net's driver is listed too
-      if {[[[$term getInst] getMaster] isBlock]} continue
       set db_net [$term getNet]
+      if {[[[$term getInst] getMaster] isBlock]} {
+        # An SRAM's or a tile's pin is an input: its own buffer, below
+        if {[$term isInputSignal] && [$db_net getSigType] ni {CLOCK POWER GROUND}} {
+          lappend block_pins $name
+        }
+        continue
+      }
     }
     if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
     lappend nets $db_net
   }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes [eco_block_boxes]
   set added 0
+  foreach name [lsort -unique $block_pins] {
+    set pin [eco_pin $name]
+    set term [sta::sta_to_db_pin $pin]
+    set db_net [$term getNet]
+    lassign [eco_driver_location $db_net] dx dy
+    set box [$term getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set location [eco_outside_blocks [expr {($dx + $px) / 2.0}] [expr {($dy + $py) / 2.0}] $boxes]
+    puts "eco_buffer_slews: block pin $name, slew [get_property $pin slew_max], buffer at $location"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name slew_buffer_$added -net_name slew_net_$added
+    incr added
+  }
+  set block_buffers $added
   foreach db_net [lsort -unique $nets] {
     set location [eco_driver_location $db_net]
     set net [get_nets -quiet [$db_net getName]]
@@ -81,7 +143,7 @@ proc eco_buffer_slews {report margin} {
       -buffer_name slew_buffer_$added -net_name slew_net_$added
     incr added
   }
-  puts "eco_buffer_slews: [llength [lsort -unique $nets]] nets over their limit, $added buffers"
+  puts "eco_buffer_slews: [llength [lsort -unique $block_pins]] block input pins and [llength [lsort -unique $nets]] nets over their limit, $added buffers ($block_buffers part-way to block pins)"
   return $added
 }
 

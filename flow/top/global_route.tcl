@@ -64,7 +64,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-repair_hold_modes $::env(HOLD_MARGIN)
+source $::env(FLOW_DIR)/top/hold_modes.tcl
+repair_hold_top_modes $::env(HOLD_MARGIN)
 legalize
 
 # The incremental router ended once with congestion (GRT-0116) after

@@ -14,7 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 report_stage 5_1_hold_ff_before
-repair_hold_modes $::env(HOLD_MARGIN)
+source $::env(FLOW_DIR)/top/hold_modes.tcl
+repair_hold_top_modes $::env(HOLD_MARGIN)
 legalize
 global_connect
 
