@@ -377,17 +377,12 @@ of open items under the key given. Each can change a figure above.
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-neuron_engine:slack       After its ECO, run P10 missed setup at SS by 89.7 ps
-                          (paths from u_axi_regs.window_target behind seven
-                          hold buffers), functional hold at FF by 6.8 ps and
-                          shift-mode hold by up to 35.2 ps on the AXI input
-                          ports (sign-off run, not recorded). Run P11 missed
-                          setup at SS by 77.4 ps after its SS session; run
-                          P12 repeats the ECO with both causes taken out.
-neuron_engine:electrical  14 pins over the slew limit at SS after P10's ECO
-                          (sign-off run, not recorded), 4 after P11's SS
-                          session.
-flat_timing               Not run on P8 to P12. Run P7 on T5 missed setup by 29.8
+neuron_engine:slack       After its ECO, run P13 missed setup at SS by 8.7 ps
+                          on one tile-1 path to the result spine (sign-off's
+                          timing checks, not a sign-off). Run P14, on views
+                          with the input slew limit, missed it by 59.2 ps on
+                          two such paths after its route, before its ECO.
+flat_timing               Not run on P8 to P14. Run P7 on T5 missed setup by 29.8
                           ps at SS and hold by 15.5 ps at FF; the tile's output
                           drivers and views were fixed in T6.
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s

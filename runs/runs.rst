@@ -53,11 +53,19 @@ P10    e7421d8    top     detailed route,     -34.1 ps   -78.8 ps      -16.1 ps 
 P11    accd193    top     P10's route, ECO    -77.4 ps   -5,966 ps     -         -         0      SS session's report;     ``closure.rst``
                           (FF, SS sessions)                                                       check session stopped
 P12    20ebfc1    top     P10's route, ECO    -56.2 ps   -227.0 ps     -         -         0      SS session's report;     ``closure.rst``
-                          (FF, SS sessions)                                                       last session running
+                          (FF, SS sessions)                                                       last session kept DB
 P13    17d8086    top     P10's route, ECO    -8.7 ps    -8.7 ps       +14.3 ps  -         0      sign-off's timing        ``closure.rst``
                           (three sessions)                                                        checks (``--only``)
 V4     521c9c6    tile    Vt ECO on T7,       +18.1 ps   0             +11.4 ps  -         0      4.4% SLVT, 86.9% RVT     ``vt-eco.rst``
                           signoff PASS
+T8     a88ef8a    tile    GDS, ECO, views,    +12.4 ps   0             +9.5 ps   0         0      56,954 cells, 64.0%      ``closure.rst``
+                          signoff PASS
+P14e   a88ef8a    top     detailed route on   -14.9 ps   -             -9.8 ps   0         0      tile inputs at most      ``closure.rst``
+                          early tile views                                                        315.9 ps (P13: 1,652.9)
+V5     a88ef8a    tile    Vt ECO on T8,       +14.0 ps   0             +9.5 ps   -         0      4.4% SLVT, 86.8% RVT     ``vt-eco.rst``
+                          signoff PASS
+P14    ac2fc6c    top     detailed route,     -59.2 ps   -96.9 ps      -11.6 ps  0         0      35,447 cells, 53.2%;     ``closure.rst``
+                          ECO running                                                             GR -19.0 ps on 1 end
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

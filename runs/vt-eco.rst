@@ -3,9 +3,9 @@
    vt-eco.rst : Vt-swap ECO of the closed tile and top
    ============================================================================
 
-================================================
-Runs V1 to V4: Vt-swap ECO of the tile and top
-================================================
+===============================================
+Runs V1 to V5: Vt-swap ECO of the tile and top
+===============================================
 
 Both levels met the product's Vt mix when closed, so the ECO moves cells to
 a slower, lower-leakage flavour wherever their paths keep margin, and
@@ -14,7 +14,7 @@ Their figures come from copies of the closed databases of run T5
 (``6_final.odb`` with ``5_4_eco.spef``) and run P7 (``6_final.odb`` with
 ``5_3_route.spef``), taken before the closure runs rebuilt them, so the
 closure's own databases will give the final figures. Runs V3 and V4 are the
-tile's ECO on its closed databases of runs T6 and T7 (sections 4 and 5).
+tile's ECO on its closed databases of runs T6, T7 and T8 (sections 4 to 6).
 
 1 Method
 ========
@@ -425,7 +425,60 @@ Leakage on the sign-off workload at TT is 0.0421 mW against T7's 0.1566 mW
 +11.4 ps at SS / TT / FF in both modes, as in T7. Its figures replace V3's
 in the ``neuron_tile.vt`` rows of ``runs/signoff.csv``.
 
-6 Open points
+6 Tile T8, run V5
+=================
+
+``make tile-vt`` ran on the closed tile of run T8 (section 14 of
+``runs/closure.rst``, commit ``a88ef8a``), with V4's scripts. The search
+took 318 s and each check 52 to 76 s; round 1 of the checks stepped
+nothing back (``build/neuron_tile/vt/mix.txt``):
+
+======  ================  ================  =================  =================
+Vt      Cells, T8         Cells, V5         Area, T8           Area, V5
+======  ================  ================  =================  =================
+RVT     41,469 (72.8%)    49,441 (86.8%)    4,863.1 um2        5,616.6 um2
+LVT     1,278 (2.2%)      4,994 (8.8%)      133.6 um2          521.7 um2
+SLVT    14,208 (24.9%)    2,520 (4.4%)      1,412.6 um2        271.0 um2
+total   56,955            56,955            6,409.3 um2        6,409.3 um2
+======  ================  ================  =================  =================
+
+Of 12,500 cells swapped, 7,160 went from SLVT to RVT, 4,528 from SLVT to
+LVT (862 of them stepped back from RVT) and 812 from LVT to RVT; 11,176
+fill cells followed them. Leakage as OpenSTA gives it fell from 0.1171 to
+0.0308 mW at TT, from 0.7580 to 0.2404 mW at SS and from 0.0750 to
+0.0201 mW at FF. Worst slacks (``build/neuron_tile/vt/figures.txt``):
+
+======  =====  ======================  ======================
+Corner  Mode   Setup, T8 -> V5 (ps)    Hold, T8 -> V5 (ps)
+======  =====  ======================  ======================
+SS      func   +12.4 -> +14.0          +38.2 -> +37.9
+SS      shift  +7,172.4 (equal)        +38.2 -> +37.9
+TT      func   +366.7 -> +361.6        +22.3 (equal)
+TT      shift  +7,258.6 (equal)        +23.9 -> +23.6
+FF      func   +433.1 (equal)          +13.2 (equal)
+FF      shift  +7,311.4 (equal)        +14.8 (equal)
+======  =====  ======================  ======================
+
+No slew, capacitance or fanout violation exists before or after. Kept at
+their closed flavour: 95 clock tree cells, 17 sequential cells, 49 LVT
+cells on port paths, 2,104 cells whose slack is below the cost of a step
+and 721 stepped back after a try (``build/neuron_tile/vt/reasons.txt``).
+``flow/compare_views.py`` found the ECO's views equal to the closed ones
+at every corner, with the insertion delays and the abstract.
+
+``make signoff-tile-vt SIGNOFF_FLAGS="--record -j 4"`` ended in **SIGNOFF
+PASS** with 29 checks passed (about 30 minutes, beside the top's ECO)::
+
+    SIGNOFF PASS neuron_tile.vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+
+``frozen`` passed 16 of 16 items (logic, placement, pins, outline, clock
+tree and every layer unchanged). Leakage on the sign-off workload at TT
+is 0.0421 mW (goal at most 0.1562 mW), total power 2.032 mW against T8's
+2.196 mW; sign-off slack is +14.0 ps of setup at SS and +9.5 ps of hold at
+FF. Its figures replace V4's in the ``neuron_tile.vt`` rows of
+``runs/signoff.csv``.
+
+7 Open points
 =============
 
 - The tile's configuration has its rows in ``runs/signoff.csv`` from run
