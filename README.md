@@ -147,7 +147,11 @@ DRC.
 Open, each with its figure in `signoff/pending`:
 
 - Top setup: P13's -8.7 ps above; P14's ECO had not ended when this was
-  written, and P14 has no sign-off run.
+  written, and P14 has no sign-off run. Its FF session's route stopped
+  three times on pins without access points (DRT-1231) and ended its main
+  route at 576 violations before its clean-up rounds; the ECO's retry
+  clears one such pin a start although a stop can name several
+  (`runs/closure.rst`, section 14).
 - Slew at the tiles' input pins: up to 1,652.9 ps at SS on the `param_`
   nets in P13, judged by neither the flow nor sign-off, since the tile's
   views carried no `max_transition` on their inputs. T8's views carry it,
