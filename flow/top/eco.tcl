@@ -240,28 +240,38 @@ if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_
   exit
 }
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch (run P8). That net loses its wires too, and the
-# route starts again.
-set route_log $::env(REPORT_DIR)/${stage}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    error $message
-  }
-  set pin [get_pins $pin_name]
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  puts "detailed route stopped at $pin_name, net [$net getName] routed again"
+# Every signal and clock net is routed again from its guides: the nets that
+# the session touched from their new ones, the others from the route's. In
+# run P14 the FF session routed only its 2,684 touched nets against the
+# wires that it kept: the router's first pass read 2,044 violations, and it
+# stopped three times in its third pass on a pin without an access point
+# (DRT-1231) of a net that the session had not touched. Each start after
+# such a stop began and ended about 190 violations above the one before it
+# (2,044, 2,248, 2,436 and 2,625 after the first pass; 199, 387 and 576 in
+# the third), and the fourth start's 576 (370 of them M2 shorts between new
+# buffers' nets and kept wires) did not move in two more passes nor after
+# their nets were cleared and routed again. The top's first detailed route,
+# of every net from its guides, ended with none in 28 minutes.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
+}
+puts "nets whose wires were taken off to be routed again from their guides: $rerouted"
+
+# If the router still stops on a pin without an access point, the session
+# fails with the router's message: a second detailed_route in the same
+# session began above the first one's violations in run P14.
+set route_log $::env(REPORT_DIR)/${stage}_route.log
+utl::teeFileBegin $route_log
+set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  error "detailed route of the ECO stopped: $message"
 }
 
 # Violations left at the end are cleared the same way and routed again.

@@ -4,13 +4,19 @@
 
 # Sourced by eco.tcl. Each procedure returns the number of cells it added.
 
-# A pin name as the timer prints it, found exactly
+# A pin name as the timer prints it, found exactly; a name that is no
+# cell's pin is looked up as a port of the top (the timer prints a port by
+# its name alone)
 proc eco_pin {name} {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    error "eco_edits: pin $name not found"
+  if {[llength $pin] == 1} {
+    return $pin
   }
-  return $pin
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} {
+    return $port
+  }
+  error "eco_edits: pin or port $name not found"
 }
 
 # The location (um) of a net's driver: its cell's origin, or the port's pin
@@ -99,10 +105,10 @@ proc eco_buffer_slews {report margin} {
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [eco_pin $name]
-    set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL"} {
+    if {[get_ports -quiet $name] ne ""} {
       set db_net [[[ord::get_db_block] findBTerm $name] getNet]
     } else {
+      set term [sta::sta_to_db_pin $pin]
       set db_net [$term getNet]
       if {[[[$term getInst] getMaster] isBlock]} {
         # An SRAM's or a tile's pin is an input: its own buffer, below
@@ -188,6 +194,36 @@ proc eco_shift_hold {plans margin setup_keep} {
     if {$slack - $need($pin_name) * $largest * 2 < $setup_keep} {
       puts "eco_shift_hold: $pin_name keeps [format %.1f $slack] ps of setup, too little for $need($pin_name) buffers, left"
       incr skipped
+      continue
+    }
+    # An output port: P14's shift plan at TT listed spike_data[15] (+2.0 ps
+    # from its spike queue register). The buffers go in series at the port,
+    # between the net's driver and the port, if the port is the net's only
+    # load; a net that also feeds cells is left and printed.
+    if {[get_ports -quiet $pin_name] ne ""} {
+      set block [ord::get_db_block]
+      set bterm [$block findBTerm $pin_name]
+      set db_net [$bterm getNet]
+      set loads 0
+      foreach term [$db_net getITerms] {
+        if {[$term isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$db_net getBTerms]] != 1} {
+        puts "eco_shift_hold: port $pin_name shares its net with $loads cell inputs, left"
+        incr skipped
+        continue
+      }
+      set box [$bterm getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      for {set i 0} {$i < $need($pin_name)} {incr i} {
+        # The port keeps its net's name, now driven by the new buffer
+        insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] -location $location \
+          -buffer_name shift_hold_$added -net_name shift_hold_net_$added
+        incr added
+      }
       continue
     }
     # At the pin itself: run P12 put these buffers at the cell's origin,
