@@ -197,7 +197,7 @@ top-eco: top-route
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
 	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=0 \
-	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
+	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" ROUTE_ALL=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ff,5_4_shift_plan,$(TOP_ECO_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \

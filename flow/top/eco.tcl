@@ -240,9 +240,10 @@ if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_
   exit
 }
 
-# Every signal and clock net is routed again from its guides: the nets that
-# the session touched from their new ones, the others from the route's. In
-# run P14 the FF session routed only its 2,684 touched nets against the
+# With ROUTE_ALL at 1 (the first session, which adds the most cells), every
+# signal and clock net is routed again from its guides: the nets that the
+# session touched from their new ones, the others from the route's. In run
+# P14 that session first routed only its 2,684 touched nets against the
 # wires that it kept: the router's first pass read 2,044 violations, and it
 # stopped three times in its third pass on a pin without an access point
 # (DRT-1231) of a net that the session had not touched. Each start after
@@ -250,26 +251,48 @@ if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_
 # (2,044, 2,248, 2,436 and 2,625 after the first pass; 199, 387 and 576 in
 # the third), and the fourth start's 576 (370 of them M2 shorts between new
 # buffers' nets and kept wires) did not move in two more passes nor after
-# their nets were cleared and routed again. The top's first detailed route,
-# of every net from its guides, ended with none in 28 minutes.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# their nets were cleared and routed again. Routed from its guides, the
+# session ended with none in 17 minutes.
+#
+# A whole route moves every net's wire, though: after P14's SS session had
+# routed everything again, four pins read 346.6 to 426.6 ps of slew on nets
+# that it had not touched (the worst 316.5 ps before), and hold at FF moves
+# by several ps. The later sessions, which add a few hundred cells at most,
+# route only the nets that they touched, and fall back to a whole route if
+# the router stops on a pin without an access point.
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
-puts "nets whose wires were taken off to be routed again from their guides: $rerouted"
 
-# If the router still stops on a pin without an access point, the session
-# fails with the router's message: a second detailed_route in the same
-# session began above the first one's violations in run P14.
+set route_all [expr {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)}]
+if {$route_all} {
+  puts "nets whose wires were taken off to be routed again from their guides: [destroy_signal_wires]"
+}
+
 set route_log $::env(REPORT_DIR)/${stage}_route.log
 utl::teeFileBegin $route_log
 set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
 utl::teeFileEnd
+set stopped_on_access 0
+if {$failed} {
+  set handle [open $route_log]
+  set stopped_on_access [regexp {DRT-1231} "[read $handle] $message"]
+  close $handle
+}
+if {$failed && !$route_all && $stopped_on_access} {
+  puts "detailed route of the touched nets stopped on a pin without an access point ($message);\
+        every net is routed again from its guides: [destroy_signal_wires] nets"
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
+}
 if {$failed} {
   error "detailed route of the ECO stopped: $message"
 }

@@ -42,9 +42,10 @@ proc eco_driver_location {db_net} {
 # Run P10's SS session left 14 pins over the slew limit after its
 # repair_design (worst 440.3 ps against 320 ps), each on a net that the
 # session did not change: a two-input AO22x2, the largest of its kind,
-# driving 52.6 fF of routed wire to a tile's input pin 100 ps away. A net
-# with a pin over its slew or capacitance limit gets a BUFx12f at its
-# driver, which then drives the wire. Until the route, the timer still
+# driving 52.6 fF of routed wire to a tile's input pin 100 ps away. From
+# run P11 on, a net with a pin over its slew or capacitance limit got a
+# BUFx12f at its driver, which then drove the wire (below, where the buffer
+# goes now). Until the route, the timer still
 # gives the driver's net the old wire, so the session's own report of such
 # a net is not its result; the extraction after the route is.
 #
@@ -58,10 +59,16 @@ proc eco_driver_location {db_net} {
 # A tile's input pin has the cell library's limit in the tile's views. In
 # run P13, whose views had none, the design-wide limit listed 193 such pins
 # (up to 1,652.9 ps on u_tile6/param_data[7]), and a buffer at their nets'
-# drivers left the long wire behind it as it was. A block's input pin over
-# the limit therefore gets a BUFx12f of its own part-way along the wire,
-# halfway between the driver and the pin and outside every block, which
-# drives that pin alone; the driver then sees the first half of the wire.
+# drivers left the long wire behind it as it was. In run P14 a BUFx12f at
+# the driver also made a standard cell's input worse where the driver was
+# already a strong buffer: wire10955, a BUFx16f, drove 45.1 fF to
+# wire10954/A at 316.5 ps, and the BUFx12f put after it drove the same wire
+# at 426.6 ps. So every input pin over the limit, a block's or a cell's,
+# gets a BUFx12f of its own part-way along the wire, halfway between the
+# driver and the pin and outside every block, which drives that pin alone;
+# the driver then sees the first half of the wire. An output pin or a port
+# over its limit, none of whose net's input pins is listed (a capacitance
+# miss), gets a BUFx12f at its driver as before.
 proc eco_block_boxes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -100,31 +107,32 @@ proc eco_buffer_slews {report margin} {
   set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
-  set nets {}
-  set block_pins {}
+  set block [ord::get_db_block]
+  set driver_nets {}
+  set load_pins {}
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     set pin [eco_pin $name]
     if {[get_ports -quiet $name] ne ""} {
-      set db_net [[[ord::get_db_block] findBTerm $name] getNet]
+      set db_net [[$block findBTerm $name] getNet]
+      set is_load 0
     } else {
       set term [sta::sta_to_db_pin $pin]
       set db_net [$term getNet]
-      if {[[[$term getInst] getMaster] isBlock]} {
-        # An SRAM's or a tile's pin is an input: its own buffer, below
-        if {[$term isInputSignal] && [$db_net getSigType] ni {CLOCK POWER GROUND}} {
-          lappend block_pins $name
-        }
-        continue
-      }
+      set is_load [$term isInputSignal]
     }
     if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
-    lappend nets $db_net
+    if {$is_load} {
+      lappend load_pins $name
+      set listed([$db_net getName]) 1
+    } else {
+      lappend driver_nets $db_net
+    }
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dbu [$block getDbUnitsPerMicron]
   set boxes [eco_block_boxes]
   set added 0
-  foreach name [lsort -unique $block_pins] {
+  foreach name [lsort -unique $load_pins] {
     set pin [eco_pin $name]
     set term [sta::sta_to_db_pin $pin]
     set db_net [$term getNet]
@@ -133,23 +141,27 @@ proc eco_buffer_slews {report margin} {
     set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set location [eco_outside_blocks [expr {($dx + $px) / 2.0}] [expr {($dy + $py) / 2.0}] $boxes]
-    puts "eco_buffer_slews: block pin $name, slew [get_property $pin slew_max], buffer at $location"
+    puts "eco_buffer_slews: input pin $name, slew [get_property $pin slew_max], buffer at $location"
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location $location \
       -buffer_name slew_buffer_$added -net_name slew_net_$added
     incr added
   }
-  set block_buffers $added
-  foreach db_net [lsort -unique $nets] {
+  set load_buffers $added
+  set driven 0
+  foreach db_net [lsort -unique $driver_nets] {
+    if {[info exists listed([$db_net getName])]} continue
     set location [eco_driver_location $db_net]
     set net [get_nets -quiet [$db_net getName]]
     if {[llength $net] != 1} {
       error "eco_edits: net [$db_net getName] not found by the timer"
     }
+    puts "eco_buffer_slews: net [$db_net getName], buffer at its driver $location"
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -location $location \
       -buffer_name slew_buffer_$added -net_name slew_net_$added
     incr added
+    incr driven
   }
-  puts "eco_buffer_slews: [llength [lsort -unique $block_pins]] block input pins and [llength [lsort -unique $nets]] nets over their limit, $added buffers ($block_buffers part-way to block pins)"
+  puts "eco_buffer_slews: [llength [lsort -unique $load_pins]] input pins and $driven other nets over their limit, $added buffers ($load_buffers part-way to input pins)"
   return $added
 }
 
