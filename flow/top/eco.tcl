@@ -54,13 +54,18 @@ if {[info exists ::env(CLOCK_PLAN)]} {
 # repair_design is not run here: its buffers go on nets that it times
 # without wires, and in P11 it left a BUFx2 on 29.9 fF of wire ahead of an
 # OR3x2 (150 ps of slew, 193.4 ps of delay) on the tile-1 path to the result
-# spine. A net over its limit on the extracted wires gets a BUFx12f at its
-# driver instead, and a resized cell's slew is timed on its net's wires.
+# spine. A pin over its limit on the extracted wires gets a BUFx12f of its
+# own instead (eco_buffer_slews), and a resized cell's slew is timed on its
+# net's wires.
 source $::env(FLOW_DIR)/top/eco_edits.tcl
+
+# Setup is sized before the slew buffers go in: their new nets have no
+# wires in this session (EST-0027, wire load models), and in run P14 the
+# SS session that put them in first then found no endpoint under its
+# 25 ps margin, although the tile-1 path to u_result_spine.data_out[60]
+# read -29.7 ps before it; the path kept its placement BUFx2 (place6844,
+# 25.9 fF) and read -15.8 ps after the route.
 if {$corner eq "SS"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt $::env(SLEW_MARGIN)
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
   # Only sizes, flavours and pin swaps: a net that the resizer makes, splits
   # or merges has no extracted wires and no estimate in this session (SPEF
   # and placement estimates cannot be mixed here, EST-0104), so it is timed
@@ -70,6 +75,9 @@ if {$corner eq "SS"} {
   # +55.0 ps against -66.6 ps. A resized cell keeps its net's wires.
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt $::env(SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Flat timing reads hold 4 to 6 ps worse than a level alone, so hold is
