@@ -73,8 +73,14 @@ if {$corner eq "SS"} {
   # the window paths to +10.5 ps, which read -77.4 ps after the route; on
   # the FF session's database, removing one buffer of that path read
   # +55.0 ps against -66.6 ps. A resized cell keeps its net's wires.
+  # Pins are not swapped: a swapped pin is not the node of its net's
+  # extracted wire, so the net was timed without it. In run P14 a swap
+  # moved the 36.7 fF wire of that tile-1 path from _30960_/C to
+  # _30960_/A; the session then read the path over its margin and left
+  # place6844 at BUFx2, and after the route _30960_/A read 342.6 ps of
+  # slew and the path -25.4 ps.
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
   unset_case_analysis [get_ports {scan_en test_mode}]
   eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
