@@ -283,15 +283,33 @@ proc arc_delay {cell} {
 }
 
 # Swapped cells on a path, the slowest first, then swapped loads of its nets
+# and swapped cells near the other inputs of its cells. OpenSTA gives a pin
+# the worst slew of all arcs into it, and a register's setup time follows
+# its D pin's slew: in run P14's top ECO, swaps in the cone of another input
+# of _30960_ (an OR3x2 before u_result_spine.data_out[60]) raised the slew
+# at its output from 40.3 to 41.4 ps and the setup time by 0.2 ps, with no
+# swapped cell on the path or on its nets.
 proc path_cells {path_end} {
   set on_path {}
   set nets {}
+  set path_pins {}
+  foreach pin [[$path_end path] pins] {
+    lappend path_pins [get_full_name $pin]
+  }
+  set off_path {}
   foreach pin [[$path_end path] pins] {
     if {[sta::is_clock $pin]} continue
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
     if {[get_property $pin direction] eq "output"} {
       lappend nets [get_nets -quiet -of_objects $pin]
+      if {[sta::sta_to_db_inst $cell] ne "NULL"} {
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+          if {[get_full_name $input] ni $path_pins && ![sta::is_clock $input]} {
+            lappend off_path $input
+          }
+        }
+      }
     }
     if {[swapped $cell] && [lsearch -exact $on_path $cell] < 0} {
       lappend on_path $cell
@@ -307,6 +325,13 @@ proc path_cells {path_end} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
       if {[swapped $cell] && [lsearch -exact $on_path $cell] < 0 && [lsearch -exact $side $cell] < 0} {
+        lappend side $cell
+      }
+    }
+  }
+  foreach input $off_path {
+    foreach cell [swapped_near $input] {
+      if {[lsearch -exact $on_path $cell] < 0 && [lsearch -exact $side $cell] < 0} {
         lappend side $cell
       }
     }

@@ -4,7 +4,7 @@
    ============================================================================
 
 ===============================================
-Runs V1 to V5: Vt-swap ECO of the tile and top
+Runs V1 to V6: Vt-swap ECO of the tile and top
 ===============================================
 
 Both levels met the product's Vt mix when closed, so the ECO moves cells to
@@ -478,17 +478,69 @@ is 0.0421 mW (goal at most 0.1562 mW), total power 2.032 mW against T8's
 FF. Its figures replace V4's in the ``neuron_tile.vt`` rows of
 ``runs/signoff.csv``.
 
-7 Open points
+7 Top P14, run V6
+=================
+
+``make top-vt`` ran on the closed top of run P14 (section 14 of
+``runs/closure.rst``), timed on V5's tile views, with the scripts of this
+section's commit. Its first start, on the scripts of V5, stopped at the end
+of its search: one endpoint, ``u_result_spine.data_out[60]$_DFF_P_/D``
+(+7.66 ps at SS, under the 20 ps margin), read +7.46 ps with no swapped
+cell on its path or on the path's nets. A probe that timed the closed
+database with and without the search's 6,058 swaps found the cause: the
+slew at ``_30960_/Y``, the OR3x2 before the register, rose from 40.27 to
+41.36 ps, and the register's setup time with it by 0.22 ps, because OpenSTA
+gives a pin the worst slew of all arcs into it and swaps in the cone of
+another input of that OR3x2 slowed its slowest input edge.
+``flow/vt_eco.tcl`` now counts, among the cells that a path may step back,
+the swapped cells near each other input of the path's cells (on its net or
+up to three stages back), and the second start ended clean. The tile's ECO
+ran again on the changed script and made the same 12,500 swaps.
+
+The search took 79 s and each check about a minute; round 1 of the checks
+stepped 4 cells back (5,798 to 5,794 swaps), round 2 none (``build/neuron_engine/vt/mix.txt``):
+
+======  ================  ================  =================  =================
+Vt      Cells, P14        Cells, V6         Area, P14          Area, V6
+======  ================  ================  =================  =================
+RVT     30,837 (82.8%)    36,347 (97.6%)    4,446.1 um2        5,008.3 um2
+LVT     4,106 (11.0%)     675 (1.8%)        406.3 um2          67.9 um2
+SLVT    2,311 (6.2%)      232 (0.6%)        252.0 um2          28.1 um2
+total   37,254            37,254            5,104.4 um2        5,104.4 um2
+======  ================  ================  =================  =================
+
+Of 5,794 cells swapped, 3,715 went from LVT to RVT, 1,795 from SLVT to RVT
+and 284 from SLVT to LVT; 40,651 fill cells followed them. Leakage as
+OpenSTA gives it, the SRAMs' 1.0312 mW apart, fell from 0.0342 to
+0.0092 mW at TT, from 0.2735 to 0.1010 mW at SS and from 0.0207 to
+0.0056 mW at FF. Worst slacks (``build/neuron_engine/vt/figures.txt``):
+
+======  =====  ======================  ======================
+Corner  Mode   Setup, P14 -> V6 (ps)   Hold, P14 -> V6 (ps)
+======  =====  ======================  ======================
+SS      func   +7.7 (equal)            +23.9 (equal)
+SS      shift  +160.7 -> +49.2         +39.1 (equal)
+TT      func   +200.3 -> +178.6        +18.5 (equal)
+TT      shift  +462.2 -> +407.1        +24.4 (equal)
+FF      func   +281.4 -> +267.0        +14.9 (equal)
+FF      shift  +609.9 -> +579.2        +15.2 (equal)
+======  =====  ======================  ======================
+
+No slew, capacitance or fanout violation exists before or after. Kept at
+their closed flavour (``build/neuron_engine/vt/reasons.txt``): 122 clock
+tree cells, 7 sequential cells, 104 cells whose slack is below the cost of
+a step and 386 stepped back after a try. The top's leakage goal in
+``signoff/neuron_engine.vt.toml`` is now at most 1.073 mW at TT, under
+P14's sign-off figure of 1.0741 mW (SRAMs included). No sign-off run of V6
+was made in this record: a run of ``signoff/neuron_engine.vt.toml`` was
+started beside the top's and stopped three minutes in, when both runs
+together left 6 GB of the machine's 47 GB free.
+
+8 Open points
 =============
 
-- The tile's configuration has its rows in ``runs/signoff.csv`` from run
-  V4, and its leakage goal (at most 0.1562 mW at TT) sits just under T7's
-  figure. The top's ECO has run only on a copy of P7 (run V2): ``make
-  top-vt`` must run on the closed top, its configuration needs its own
-  rows, and its leakage goal (at most 1.081 mW at TT, under P7's figure)
-  must follow the closed top's sign-off run.
-- The top's misses of P7 stay open in its ECO run. The pending list names
-  none of them for ``neuron_engine.vt``, and the run printed them as FAIL.
+- The top's ECO (run V6) has no sign-off run yet; its configuration has
+  no rows in ``runs/signoff.csv``.
 - The search saves most where slack is wide. In a first tile run, before
   the step-backs took the latest pass first, a pass factor of 0.5 stepped
   back more than it swapped (849 steps, 880 step-backs), so the passes end

@@ -35,10 +35,10 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
 reason = "Vt-swap ECO on the closed, routed top"
 
 # Leakage at the typical corner on the sign-off workload must fall below
-# the closed top's (run P7: 1.082 mW).
+# the closed top's (run P14: 1.0741 mW, SRAMs included).
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.081
+max    = 1.073
 
 # The product's Vt mix, judged by the project's own script: it passes on
 # the ECO database and fails once 40% of its cells are made SLVT.
