@@ -349,8 +349,9 @@ analysis, so a shift view of the tile would have no path from ``scan_in``
 or to ``rec_out_data``. The shift mode
 is timed from the netlists and SPEF with its SDC. The kit has one
 extraction rule set, so the three SPEF files of a level hold the same
-parasitics. In run P7 the Vt mix is 7.7% SLVT and 80.9% RVT, and in run T5 25.2%
-SLVT and 72.6% RVT.
+parasitics. The closed top of run P14 has 6.2% SLVT and 82.8% RVT, and its
+Vt ECO (run V6) 0.6% and 97.6%; the closed tile of run T8 has 24.9% SLVT
+and 72.8% RVT, and its Vt ECO (run V5) 4.4% and 86.8%.
 
 The corners are those of the following table.
 
@@ -362,8 +363,8 @@ TT       0.70 V  25 C         power, IR drop, setup and hold
 FF       0.77 V  0 C          setup and hold
 =======  ======  ===========  ===========================================
 
-A Liberty view leaves out the paths inside the block, and run P7's tile view
-read one path 19 ps better than a flat run (section 10). The chip's sign-off
+A Liberty view leaves out the paths inside the block, and in run P14 the
+tile's view read one path 9.3 ps better than a flat run (section 10). The chip's sign-off
 should therefore time the block flat, from the netlists and SPEF of both
 levels.
 
@@ -377,14 +378,14 @@ of open items under the key given. Each can change a figure above.
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-neuron_engine:slack       After its ECO, run P13 missed setup at SS by 8.7 ps
-                          on one tile-1 path to the result spine (sign-off's
-                          timing checks, not a sign-off). Run P14, on views
-                          with the input slew limit, missed it by 59.2 ps on
-                          two such paths after its route, before its ECO.
-flat_timing               Not run on P8 to P14. Run P7 on T5 missed setup by 29.8
-                          ps at SS and hold by 15.5 ps at FF; the tile's output
-                          drivers and views were fixed in T6.
+neuron_engine sign-off    Run P14's sign-off run passed every check but
+                          ``slack``, which failed only on a stale row of
+                          the open items; every timing item passed (setup
+                          +7.7 ps at SS, hold +14.9 ps at FF). A second run
+                          of the same GDS was not finished in this record.
+flat_timing               Run P14 on T8, functional mode: setup -1.6 ps at
+                          SS on one tile-1 path to the result spine (+7.7 ps
+                          through the tile's view), hold +14.4 ps at FF.
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
                           that the sign-off advises.
 mutant_survivors          Five of the tile's and two of the top's mutants

@@ -1,22 +1,22 @@
 name,figure,value
 neuron_engine,bench_cycles_per_round,20
 neuron_engine,bench_latency_cycles,38
-neuron_engine,bench_power_end_ns,47664.7
-neuron_engine,bench_power_start_ns,32149.7
+neuron_engine,bench_power_end_ns,38989.7
+neuron_engine,bench_power_start_ns,23782.2
 neuron_engine,bench_step_overhead_cycles,37
-neuron_engine,cell_area_um2,4911.29
+neuron_engine,cell_area_um2,5104.37
 neuron_engine,core_area_um2,193499
 neuron_engine,die_area_um2,197424
 neuron_engine,excepted_endpoints,5764
 neuron_engine,exceptions,8
-neuron_engine,hold_slack_ns,-0.031527
+neuron_engine,hold_slack_ns,0.014855
 neuron_engine,max_delays_ns,1.25
 neuron_engine,period_ns,1.25
-neuron_engine,power_mw,61.8071
-neuron_engine,setup_slack_ns,-0.01064
+neuron_engine,power_mw,62.0436
+neuron_engine,setup_slack_ns,0.007662
 neuron_engine,synth_cells,27355
 neuron_engine,timed_endpoints,23092
-neuron_engine,wire_length_um,604726
+neuron_engine,wire_length_um,608760
 neuron_tile,bench_cycles_per_round,20
 neuron_tile,bench_latency_cycles,38
 neuron_tile,bench_power_end_ns,38989.7
