@@ -39,25 +39,29 @@ signoff-top:
 # ----------------------------------------------------------------------------
 
 # Both levels' final netlists and extracted wires from the sign-off runs,
-# setup at SS and hold at FF, with each tile through its own gates.
+# setup at SS and hold at FF, with each tile through its own gates, in both
+# modes (each with the top's SDC of that mode).
 FLAT_CORNER_SS ?= SS
 FLAT_CORNER_FF ?= FF
 FLAT_EXTRA_SDC ?=
+FLAT_MODES     ?= func shift
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	status=0; \
-	for run in "SS max $(FLAT_CORNER_SS)" "FF min $(FLAT_CORNER_FF)"; do \
-	  set -- $$run; \
-	  env CORNER=$$1 CHECK=$$2 SDC=$(TOP_SDC) EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
-	    TOP_NETLIST=$(SIGNOFF_OUT)/neuron_engine/layout/final.v \
-	    TILE_NETLIST=$(SIGNOFF_OUT)/neuron_tile/layout/final.v \
-	    TOP_SPEF=$(SIGNOFF_OUT)/neuron_engine/parasitics/$$3.spef \
-	    TILE_SPEF=$(SIGNOFF_OUT)/neuron_tile/parasitics/$$3.spef \
-	    REPORT=$(FLAT_OUT)/flat_$$1_$$2.txt \
-	    sta -no_init -no_splash -exit -threads $(THREADS) flow/flat_timing.tcl \
-	    > $(FLAT_OUT)/flat_$$1_$$2.log 2>&1 || status=1; \
-	  tail -1 $(FLAT_OUT)/flat_$$1_$$2.log; \
+	for mode in $(FLAT_MODES); do \
+	  for run in "SS max $(FLAT_CORNER_SS)" "FF min $(FLAT_CORNER_FF)"; do \
+	    set -- $$run; \
+	    env CORNER=$$1 CHECK=$$2 SDC=constraints/neuron_engine.$$mode.sdc EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
+	      TOP_NETLIST=$(SIGNOFF_OUT)/neuron_engine/layout/final.v \
+	      TILE_NETLIST=$(SIGNOFF_OUT)/neuron_tile/layout/final.v \
+	      TOP_SPEF=$(SIGNOFF_OUT)/neuron_engine/parasitics/$$3.spef \
+	      TILE_SPEF=$(SIGNOFF_OUT)/neuron_tile/parasitics/$$3.spef \
+	      REPORT=$(FLAT_OUT)/flat_$${mode}_$$1_$$2.txt \
+	      sta -no_init -no_splash -exit -threads $(THREADS) flow/flat_timing.tcl \
+	      > $(FLAT_OUT)/flat_$${mode}_$$1_$$2.log 2>&1 || status=1; \
+	    echo "$$mode: $$(tail -1 $(FLAT_OUT)/flat_$${mode}_$$1_$$2.log)"; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -372,20 +372,21 @@ levels.
 10 Open items
 =============
 
-The items of the following table are open and stand in the project's list
-of open items under the key given. Each can change a figure above.
+The items of the following table are open; those given by a key stand in
+the project's list of open items under it. Each can change a figure above.
 
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-neuron_engine sign-off    Run P14's sign-off run passed every check but
-                          ``slack``, which failed only on a stale row of
-                          the open items; every timing item passed (setup
-                          +7.7 ps at SS, hold +14.9 ps at FF). A second run
-                          of the same GDS was not finished in this record.
-flat_timing               Run P14 on T8, functional mode: setup -1.6 ps at
-                          SS on one tile-1 path to the result spine (+7.7 ps
-                          through the tile's view), hold +14.4 ps at FF.
+flat_timing               Run P14 on T8: setup -1.6 ps at SS in the
+                          functional mode on one tile-1 path to the result
+                          spine (+7.7 ps through the tile's view, where
+                          run P14 signs off); hold +14.4 ps at FF; the
+                          shift mode passes.
+Vt ECO of the top         Run V6's sign-off missed setup at SS by 2.8 ps on
+                          eight input-port paths from ``spike_ready``; the
+                          ECO now keeps the top's port paths (run V7, no
+                          sign-off run yet).
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
                           that the sign-off advises.
 mutant_survivors          Five of the tile's and two of the top's mutants

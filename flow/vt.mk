@@ -113,8 +113,13 @@ VT_TOP_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
               $(VT_TILE_VIEWS)/neuron_tile.lef
 VT_TOP_VIEWS := $(foreach corner,SS TT FF,$(VT_TILE_VIEWS)/neuron_tile_$(corner).lib)
 
+# The top's port paths keep their flavours too: sign-off times them against
+# the port budgets of its own configuration, which the ECO's SDC does not
+# carry. Run V6, which swapped them, passed them in the ECO's timing and
+# read -2.8 ps in sign-off, from spike_ready to eight
+# u_spike_queue.skid_data registers.
 top-vt: $(if $(filter $(TOP)/6_final.odb,$(VT_TOP_IN)),top-final tile-vt)
-	$(call vt_eco,$(VT_TOP_DIR),$(VT_TOP_IN),$(VT_TOP_SPEF),constraints/neuron_engine,0,MACRO_LIBERTY="$(VT_TOP_LIB)",$(VT_TOP_VIEWS))
+	$(call vt_eco,$(VT_TOP_DIR),$(VT_TOP_IN),$(VT_TOP_SPEF),constraints/neuron_engine,1,MACRO_LIBERTY="$(VT_TOP_LIB)",$(VT_TOP_VIEWS))
 	$(STAMP) $(VT_TOP_DIR)/gds.stamp --log $(VT_TOP_DIR)/logs/gds.log \
 	  --inputs $(VT_TOP_DIR)/7_vt.def flow/stream.py $(VT_TILE_DIR)/7_vt.gds $(VT_TILE_VIEWS)/neuron_tile.lef \
 	  --outputs $(VT_TOP_DIR)/7_vt.gds -- \

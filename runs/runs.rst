@@ -64,11 +64,11 @@ P14e   a88ef8a    top     detailed route on   -14.9 ps   -             -9.8 ps  
                           early tile views                                                        315.9 ps (P13: 1,652.9)
 V5     a88ef8a    tile    Vt ECO on T8,       +14.0 ps   0             +9.5 ps   -         0      4.4% SLVT, 86.8% RVT     ``vt-eco.rst``
                           signoff PASS
-P14    172bd01    top     ECO, GDS, signoff   +7.7 ps    0             +14.9 ps  0         0      37,254 cells, 53.3%;     ``closure.rst``
-                          FAIL on a stale                                                         route ac2fc6c, FF
-                          pending row alone                                                       session 89cf781
+P14    172bd01    top     ECO, GDS,           +7.7 ps    0             +14.9 ps  0         0      37,254 cells, 53.3%;     ``closure.rst``
+                          signoff PASS                                                            route ac2fc6c, FF
+                          (second run)                                                            session 89cf781
 V6     8da8281    top     Vt ECO on P14       +7.7 ps    0             +14.9 ps  -         -      0.6% SLVT, 97.6% RVT     ``vt-eco.rst``
-                          (no sign-off yet)
+                          signoff: -2.8 ps                                                        on 8 port paths
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -531,16 +531,31 @@ their closed flavour (``build/neuron_engine/vt/reasons.txt``): 122 clock
 tree cells, 7 sequential cells, 104 cells whose slack is below the cost of
 a step and 386 stepped back after a try. The top's leakage goal in
 ``signoff/neuron_engine.vt.toml`` is now at most 1.073 mW at TT, under
-P14's sign-off figure of 1.0741 mW (SRAMs included). No sign-off run of V6
-was made in this record: a run of ``signoff/neuron_engine.vt.toml`` was
-started beside the top's and stopped three minutes in, when both runs
-together left 6 GB of the machine's 47 GB free.
+P14's sign-off figure of 1.0741 mW (SRAMs included).
+
+``make signoff-top-vt SIGNOFF_FLAGS="--record -j 6"`` on V6 (a first start
+beside the top's sign-off was stopped three minutes in, when both runs
+together left 6 GB of the machine's 47 GB free) failed ``slack``, with 41
+of its 42 items passed::
+
+    fail setup/func/SS: -0.002805 ns (at least 0), spike_ready to u_spike_queue.skid_data[15]$_DFFE_PP_/D; 8 of 11451 endpoints miss, by 0.01106 ns in all
+
+The eight paths run from the input port ``spike_ready`` through cells that
+the ECO had swapped (``_44077_``, a NOR2x1, and the cells after it, now
+RVT) to ``u_spike_queue.skid_data``; the closed top passes them in its
+sign-off run, and the ECO's own timing, on the flow's SDC, kept them above
+its 20 ps margin. Sign-off times a port path against the port budgets of
+its configuration, which the flow's SDC does not carry, so the top's ECO
+now keeps the cells of its port paths at their closed flavour, as the
+tile's does (``KEEP_PORT_PATHS`` at 1 in ``flow/vt.mk``); run V7 is that
+ECO.
 
 8 Open points
 =============
 
-- The top's ECO (run V6) has no sign-off run yet; its configuration has
-  no rows in ``runs/signoff.csv``.
+- The top's ECO has no passing sign-off run: V6 missed setup at SS by
+  2.8 ps on port paths, and V7, which keeps them, is not signed off in
+  this record. The configuration has no rows in ``runs/signoff.csv``.
 - The search saves most where slack is wide. In a first tile run, before
   the step-backs took the latest pass first, a pass factor of 0.5 stepped
   back more than it swapped (849 steps, 880 step-backs), so the passes end

@@ -13,17 +13,20 @@ ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ## Targets and results
 
-The design is **not signed off**: the tile is; the top's last sign-off run
-(run P14) passed every check but the slack check, which failed only because
-the project's list of open items still held the top's setup miss, which
-that run no longer had (see the next section). The figures come from the
-runs named in the last column, whose records and table are in `runs/`:
+Both levels are signed off as closed designs: `signoff run` gives SIGNOFF
+PASS for the tile (run T8) and for the top (run P14), and for the tile's Vt
+ECO (run V5). Not closed yet: flat timing misses setup by 1.6 ps on one
+path, the top's Vt ECO has no passing sign-off run, and the hand-off views
+and the release are not made from these runs (see the next section).
+The figures come from the runs named in the last column, whose records and table are in `runs/`:
 run T8 of the tile (built from an empty build folder on commit `a88ef8a`,
 signed off), run V5 of its Vt ECO (signed off), run P14 of the top on T8's
 views (route of commit `ac2fc6c`, ECO of commit `172bd01` but for its FF
 session, made on `89cf781`; `runs/closure.rst` section 14; figures from
-its first sign-off run, whose figures are in `runs/signoff.csv`), run
-V6 of the top's Vt ECO (commit `8da8281`, no sign-off run yet), and, for
+its sign-off run of commit `a1348a1`, whose figures are in
+`runs/signoff.csv`), run
+V6 of the top's Vt ECO (commit `8da8281`; its sign-off run missed setup
+at SS by 2.8 ps), and, for
 earlier figures, run P8 (sign-off's physical checks of stages of `5152e5f`
 to `22df507`). The RTL is frozen at commit `ed92c62`.
 
@@ -35,14 +38,14 @@ to `22df507`). The RTL is frozen at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +29.5 / +18.4 / +9.5 ps (signoff; T7 +36.9 / +20.6 / +11.4 ps) | T8 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.145% VDD, 0.133% VSS against 1%; gate simulation 18 of 18 | T8 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.8% RVT; leakage at TT 0.0421 mW (goal at most 0.1562 mW); SIGNOFF PASS | V5 |
-| Top setup, SS / TT / FF | met | +7.7 / +199.5 / +281.4 ps functional, +160.7 ps shift at SS (signoff, all 42 timing items passed; P13 -8.7 ps) | P14 |
+| Top setup, SS / TT / FF | met | +7.7 / +199.5 / +281.4 ps functional, +160.7 ps shift at SS (SIGNOFF PASS; P13 -8.7 ps); flat -1.6 ps at SS on one path | P14 |
 | Top hold, SS / TT / FF | met | +23.9 / +18.5 / +14.9 ps, both modes (signoff) | P14 |
 | Top slew and capacitance | within the Liberty limits, tile inputs included | 13 of 13 electrical items passed (signoff) | P14 |
 | Top clock slew at TT | at most 60 ps | 52.1 ps (signoff) | P14 |
 | Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 57.7 ps, 47.8 ps (signoff) | P14 |
 | Top IR drop | at most 2% | 1.24%, 8.7 mV (signoff) | P14 |
 | Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18 | P14 |
-| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 0.6% SLVT, 97.6% RVT; no slack lost at any corner or mode; no sign-off run yet | V6 |
+| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 0.6% SLVT, 97.6% RVT, no slack lost in the ECO's timing; its sign-off run missed setup at SS by 2.8 ps on eight input-port paths | V6 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 24.9% SLVT, 72.8% RVT | T8 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.2% SLVT, 82.8% RVT | P14 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,954 routed | T8 |
@@ -83,7 +86,7 @@ passed, as it had on T6's and T7's (runs V3 and V4). Their figures are in
 `runs/signoff.csv`. T8's timing views carry the cell library's slew limit
 on every input (`flow/view_limits.tcl`), which T7's did not.
 
-The top is not signed off yet. Runs P10 to P13 (`runs/closure.rst`,
+The top is signed off on run P14. Runs P10 to P13 (`runs/closure.rst`,
 sections 12 and 13) ended between -89.7 and -8.7 ps of setup at SS, each on
 a cause that the next one took out: hold buffers from a repair with the
 test controls at 1, clones and buffers timed without wires, shift-mode
@@ -99,18 +102,17 @@ wires stopped three times on pins without access points and stuck at 576
 violations; the later sessions route only their touched nets; a slew miss
 at any input pin gets a buffer halfway along its wire; and the SS session
 sizes setup first and swaps no pins, so that it times every net on its
-extracted wires. P14's sign-off run then passed 28 checks, and failed
-`slack` only on its pending row: every one of its 42 timing items passed,
-with +7.7 ps of setup at SS (a tile-1 path to the result spine) and
-+14.9 ps of hold at FF. The row is gone from `signoff/pending`, and a second
-sign-off run of the same GDS was running when this was written.
+extracted wires. P14's first sign-off run passed 28 checks and failed
+`slack` only on its pending row: every one of its 42 timing items passed.
+With the row taken off `signoff/pending` (commit `a1348a1`), `make
+signoff-top SIGNOFF_FLAGS="--record -j 8"` on the same GDS ended in
+**SIGNOFF PASS** with 29 checks passed, with +7.7 ps of setup at SS (a
+tile-1 path to the result spine) and +14.9 ps of hold at FF.
 On this machine (15 cores at 2.0 GHz) the tile's chain from synthesis to
 views takes about 70 minutes, the top's to its route about 45, its ECO
 about an hour, and a sign-off run of the top 40 minutes.
 Open (the misses with their figures in `signoff/pending`):
 
-- Top sign-off: P14 has no SIGNOFF PASS yet; its first run failed only
-  on the stale pending row (above).
 - Top margins: setup at SS is +7.7 ps against the ECO's 25 ps aim, on a
   path whose placement BUFx2 (`place6844`) the SS session left in place
   (`runs/closure.rst`, section 14); hold at FF is +14.9 ps.
@@ -125,15 +127,20 @@ Open (the misses with their figures in `signoff/pending`):
   54,247 with the flag and the check left out of synthesis by a define),
   since any change of the lane's source reorders the mapping, so the fix
   needs both levels built and signed off again from synthesis.
-- Flat timing has not passed on P8 to P14 (see `signoff/pending`).
+- Flat timing on P14 with T8 (`make flat-timing`, both modes): setup at SS
+  -1.6 ps on the same tile-1 path in the functional mode (+7.7 ps through
+  the tile's view), hold at FF +14.4 ps; the shift mode passes (+160.7 and
+  +14.8 ps).
 - The nine bench runs take 58 to 78 s against the 40 s that `signoff`
   advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
   exhaustive exp/log check and one changes results only at record spacings
   that the schedule never allows (`runs/mutants.rst`).
-- The top's Vt ECO (run V6, `runs/vt-eco.rst`) has no sign-off run; its
-  leakage goal (at most 1.073 mW at TT) follows P14's sign-off figure. The
-  hand-off views and a release are not made from P14 and V6 yet.
+- The top's Vt ECO: run V6's sign-off missed setup at SS by 2.8 ps on
+  eight input-port paths from `spike_ready`, which the ECO had swapped
+  (its other checks are in `runs/vt-eco.rst`); the ECO now keeps the top's
+  port paths, and its next run (V7) has no sign-off run yet. The
+  hand-off views and a release are not made from P14 yet.
 
 ## RTL freeze and outlines
 
@@ -166,7 +173,7 @@ timing view, with its bad-input cases (`tests/views`).
 | `make top-final` | the top from synthesis to GDS on the tile's views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`own-checks`); outside CI |
 | `make own-checks` | Vt mix and floorplan of both final databases, scan shift of both levels, flat timing, four-state run |
-| `make flat-timing` | both levels' final netlists and extracted wires in OpenSTA, setup at SS and hold at FF |
+| `make flat-timing` | both levels' final netlists and extracted wires in OpenSTA, setup at SS and hold at FF, in both modes |
 
 The build folder `build/` is made on first use. Every stage writes its
 database there and is redone only when the content of its inputs changes.
