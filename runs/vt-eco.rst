@@ -550,7 +550,32 @@ now keeps the cells of its port paths at their closed flavour, as the
 tile's does (``KEEP_PORT_PATHS`` at 1 in ``flow/vt.mk``); run V7 is that
 ECO.
 
-8 Open points
+8 Top P14, run V7: port paths kept
+==================================
+
+``make top-vt`` with the top's port paths kept (commit ``dd88974``; run in
+``build/neuron_engine/vt7`` beside V6's folder) on the same closed top:
+1,116 cells on port paths kept their flavour (730 LVT, 386 SLVT), and the
+search and checks ended with 4,974 swaps, none unresolved:
+
+======  ================  ================  =================  =================
+Vt      Cells, P14        Cells, V7         Area, P14          Area, V7
+======  ================  ================  =================  =================
+RVT     30,837 (82.8%)    35,572 (95.5%)    4,446.1 um2        4,922.1 um2
+LVT     4,106 (11.0%)     1,093 (2.9%)      406.3 um2          117.0 um2
+SLVT    2,311 (6.2%)      589 (1.6%)        252.0 um2          65.3 um2
+total   37,254            37,254            5,104.4 um2        5,104.4 um2
+======  ================  ================  =================  =================
+
+Leakage as OpenSTA gives it, the SRAMs apart, falls from 0.0342 to
+0.0135 mW at TT, from 0.2735 to 0.1328 mW at SS and from 0.0207 to
+0.0081 mW at FF. Every worst slack of section 7's table is unchanged, but
+setup at SS in the functional mode (+7.7 to +7.8 ps); no slew,
+capacitance or fanout violation exists before or after.
+A sign-off run of V7 (``make signoff-top-vt``) was running when this record
+was written.
+
+9 Open points
 =============
 
 - The top's ECO has no passing sign-off run: V6 missed setup at SS by

@@ -139,7 +139,8 @@ Open (the misses with their figures in `signoff/pending`):
 - The top's Vt ECO: run V6's sign-off missed setup at SS by 2.8 ps on
   eight input-port paths from `spike_ready`, which the ECO had swapped
   (its other checks are in `runs/vt-eco.rst`); the ECO now keeps the top's
-  port paths, and its next run (V7) has no sign-off run yet. The
+  port paths, and its next run (V7: 1.6% SLVT, 95.5% RVT, no slack
+  lost in the ECO's timing) has no finished sign-off run in this record. The
   hand-off views and a release are not made from P14 yet.
 
 ## RTL freeze and outlines
