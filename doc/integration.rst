@@ -383,10 +383,6 @@ flat_timing               Run P14 on T8: setup -1.6 ps at SS in the
                           spine (+7.7 ps through the tile's view, where
                           run P14 signs off); hold +14.4 ps at FF; the
                           shift mode passes.
-Vt ECO of the top         Run V6's sign-off missed setup at SS by 2.8 ps on
-                          eight input-port paths from ``spike_ready``; the
-                          ECO now keeps the top's port paths (run V7, no
-                          sign-off run yet).
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
                           that the sign-off advises.
 mutant_survivors          Five of the tile's and two of the top's mutants

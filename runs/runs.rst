@@ -70,7 +70,8 @@ P14    172bd01    top     ECO, GDS,           +7.7 ps    0             +14.9 ps 
 V6     8da8281    top     Vt ECO on P14       +7.7 ps    0             +14.9 ps  -         -      0.6% SLVT, 97.6% RVT     ``vt-eco.rst``
                           signoff: -2.8 ps                                                        on 8 port paths
 V7     dd88974    top     Vt ECO on P14,      +7.8 ps    0             +14.9 ps  -         -      1.6% SLVT, 95.5% RVT     ``vt-eco.rst``
-                          port paths kept
+                          port paths kept;
+                          signoff PASS
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

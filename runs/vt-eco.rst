@@ -572,15 +572,23 @@ Leakage as OpenSTA gives it, the SRAMs apart, falls from 0.0342 to
 0.0081 mW at FF. Every worst slack of section 7's table is unchanged, but
 setup at SS in the functional mode (+7.7 to +7.8 ps); no slew,
 capacitance or fanout violation exists before or after.
-A sign-off run of V7 (``make signoff-top-vt``) was running when this record
-was written.
+``make signoff-top-vt VT_TOP_DIR=build/neuron_engine/vt7 SIGNOFF_FLAGS="--record -j 8"``
+ended in **SIGNOFF PASS** (42 minutes)::
+
+    SIGNOFF PASS neuron_engine.vt: 31 passed; not applicable: antenna, rebuilt, record
+
+``frozen`` passed 22 of 22 items and ``slack`` 42 of 42. Leakage on the
+sign-off workload at TT is 1.0475 mW (goal at most 1.073 mW; P14 1.0741
+mW, the SRAMs included), total power 60.69 mW against P14's 62.04 mW;
+setup +7.8 ps at SS and hold +14.9 ps at FF. Its figures are the
+``neuron_engine.vt`` rows of ``runs/signoff.csv``.
 
 9 Open points
 =============
 
-- The top's ECO has no passing sign-off run: V6 missed setup at SS by
-  2.8 ps on port paths, and V7, which keeps them, is not signed off in
-  this record. The configuration has no rows in ``runs/signoff.csv``.
+- The top's Vt ECO is signed off on run V7, made with
+  ``VT_TOP_DIR=build/neuron_engine/vt7``; ``make signoff`` builds it in
+  the default folder, ``build/neuron_engine/vt``.
 - The search saves most where slack is wide. In a first tile run, before
   the step-backs took the latest pass first, a pass factor of 0.5 stepped
   back more than it swapped (849 steps, 880 step-backs), so the passes end

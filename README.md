@@ -14,10 +14,10 @@ ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 ## Targets and results
 
 Both levels are signed off as closed designs: `signoff run` gives SIGNOFF
-PASS for the tile (run T8) and for the top (run P14), and for the tile's Vt
-ECO (run V5). Not closed yet: flat timing misses setup by 1.6 ps on one
-path, the top's Vt ECO has no passing sign-off run, and the hand-off views
-and the release are not made from these runs (see the next section).
+PASS for the tile (run T8), the top (run P14) and both Vt ECOs (runs V5
+and V7). Not closed yet: flat timing misses setup by 1.6 ps on one path,
+and the hand-off views and the release are not made from these runs (see
+the next section).
 The figures come from the runs named in the last column, whose records and table are in `runs/`:
 run T8 of the tile (built from an empty build folder on commit `a88ef8a`,
 signed off), run V5 of its Vt ECO (signed off), run P14 of the top on T8's
@@ -25,8 +25,8 @@ views (route of commit `ac2fc6c`, ECO of commit `172bd01` but for its FF
 session, made on `89cf781`; `runs/closure.rst` section 14; figures from
 its sign-off run of commit `a1348a1`, whose figures are in
 `runs/signoff.csv`), run
-V6 of the top's Vt ECO (commit `8da8281`; its sign-off run missed setup
-at SS by 2.8 ps), and, for
+V6 and V7 of the top's Vt ECO (commits `8da8281` and `dd88974`; V7
+signed off), and, for
 earlier figures, run P8 (sign-off's physical checks of stages of `5152e5f`
 to `22df507`). The RTL is frozen at commit `ed92c62`.
 
@@ -45,7 +45,7 @@ to `22df507`). The RTL is frozen at commit `ed92c62`.
 | Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 57.7 ps, 47.8 ps (signoff) | P14 |
 | Top IR drop | at most 2% | 1.24%, 8.7 mV (signoff) | P14 |
 | Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18 | P14 |
-| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 0.6% SLVT, 97.6% RVT, no slack lost in the ECO's timing; its sign-off run missed setup at SS by 2.8 ps on eight input-port paths | V6 |
+| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps) | V7 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 24.9% SLVT, 72.8% RVT | T8 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.2% SLVT, 82.8% RVT | P14 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,954 routed | T8 |
@@ -136,12 +136,11 @@ Open (the misses with their figures in `signoff/pending`):
 - Five tile and two top mutants survive; six are shown equivalent by the
   exhaustive exp/log check and one changes results only at record spacings
   that the schedule never allows (`runs/mutants.rst`).
-- The top's Vt ECO: run V6's sign-off missed setup at SS by 2.8 ps on
-  eight input-port paths from `spike_ready`, which the ECO had swapped
-  (its other checks are in `runs/vt-eco.rst`); the ECO now keeps the top's
-  port paths, and its next run (V7: 1.6% SLVT, 95.5% RVT, no slack
-  lost in the ECO's timing) has no finished sign-off run in this record. The
-  hand-off views and a release are not made from P14 yet.
+- The hand-off views (`make handoff`) and release 1.0 are not made from
+  P14 and V7, and one `make signoff` from an empty build folder has not
+  been run on these commits. (The top's Vt ECO is closed by run V7; run
+  V6, which swapped the top's port paths, missed setup at SS by 2.8 ps in
+  sign-off, `runs/vt-eco.rst` sections 7 and 8.)
 
 ## RTL freeze and outlines
 
