@@ -8,10 +8,12 @@ FLAT_OUT    := build/flat-timing
 .PHONY: signoff signoff-tile signoff-top flat-timing own-checks scan-shift scan-shift-test
 
 # From a clean checkout: both levels to GDS with their ECOs, the sign-off
-# command on each, then the checks that the command does not make. Every
+# command on each, the checks that the command does not make, then the
+# hand-off views of the Vt ECO databases and their integrator check. Every
 # step runs whatever an earlier one gave, and the log ends with a line per
 # step. It is not part of CI.
-SIGNOFF_STEPS ?= signoff-tile signoff-top tile-vt top-vt signoff-tile-vt signoff-top-vt own-checks
+SIGNOFF_STEPS ?= signoff-tile signoff-top tile-vt top-vt signoff-tile-vt signoff-top-vt own-checks \
+                 handoff handoff-check
 
 signoff:
 	$(MAKE) tile-views

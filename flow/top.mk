@@ -161,6 +161,11 @@ TOP_ECO_CHECK_HOLD_MARGIN := 8
 # they spread most (clock_plan.tcl). The FF session makes those edits first.
 TOP_CLOCK_PLAN := $(TOP_REPORT)/5_4_clock_plan_tt.txt $(TOP_REPORT)/5_4_clock_plan_ss.txt
 
+# Also before the first session, the setup paths under the SS session's
+# margin are read at SS for cells that pull them off their way
+# (move_plan.tcl); the FF session moves those cells before it routes.
+TOP_MOVE_PLAN := $(TOP_REPORT)/5_4_move_plan_ss.txt
+
 # Sign-off's shift mode has an SDC of its own, which the sessions do not
 # load: after the FF session and after the SS session, each corner is timed
 # in that mode in a session of its own (shift_plan.tcl), and the next
@@ -191,13 +196,18 @@ top-eco: top-route
 	  --outputs $(TOP_REPORT)/5_4_clock_plan_ss.txt -- \
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb SPEF_IN=$(TOP)/5_3_route.spef \
 	  PLAN_OUT=$(TOP_REPORT)/5_4_clock_plan_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
+	$(STAMP) $(TOP)/5_4_plan_move.stamp --log $(TOP)/logs/5_4_plan_move.log \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/move_plan.tcl \
+	  --outputs $(TOP_MOVE_PLAN) -- \
+	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb SPEF_IN=$(TOP)/5_3_route.spef \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PLAN_OUT=$(TOP_MOVE_PLAN) $(OPENROAD) flow/top/move_plan.tcl
 	$(STAMP) $(TOP)/5_4_eco_ff.stamp --log $(TOP)/logs/5_4_eco_ff.log \
 	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
-	  flow/top/clock_eco.tcl $(TOP_CLOCK_PLAN) \
+	  flow/top/clock_eco.tcl $(TOP_CLOCK_PLAN) $(TOP_MOVE_PLAN) \
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
 	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=0 \
-	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" ROUTE_ALL=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
+	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" MOVE_PLAN=$(TOP_MOVE_PLAN) ROUTE_ALL=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ff,5_4_shift_plan,$(TOP_ECO_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \

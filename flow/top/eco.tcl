@@ -59,6 +59,13 @@ if {[info exists ::env(CLOCK_PLAN)]} {
 # net's wires.
 source $::env(FLOW_DIR)/top/eco_edits.tcl
 
+# The first session moves the cells that move_plan.tcl found off their
+# setup paths, before it repairs hold and routes every net again, so that
+# the SS session repairs setup on their routed wires.
+if {[info exists ::env(MOVE_PLAN)]} {
+  eco_move_cells $::env(MOVE_PLAN)
+}
+
 # Setup is sized before the slew buffers go in: their new nets have no
 # wires in this session (EST-0027, wire load models), and in run P14 the
 # SS session that put them in first then found no endpoint under its
@@ -104,12 +111,21 @@ if {[info exists ::env(SHIFT_PLAN)]} {
 # Legal placement of the new cells
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move
+# Only new, resized and moved cells move: a cell that kept its footprint
+# (its master, or another flavour of it) and its place is locked
+proc eco_kept {name inst} {
+  upvar before before
+  if {![info exists before($name)]} {
+    return 0
+  }
+  lassign $before($name) master location
+  return [expr {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]] &&
+                $location eq [$inst getLocation]}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
+  if {[eco_kept $name $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -121,6 +137,10 @@ foreach inst $locked {
 global_connect
 
 # Nets on a new, resized or moved cell lose their wires and are routed again.
+# A cell that only took another flavour keeps its nets' wires: in run P14
+# the SS session's four flavour swaps on the tile-1 path to
+# u_result_spine.data_out[60] rerouted their nets, and the BUFx16f
+# wire9763 then drove 30.5 fF against 27.3 fF before.
 # The resizer has already taken the wires off the nets that it split for a
 # buffer, so a net that had wires and has none now counts as touched too
 # (run P10's check session counted 0 of its 20 buffers' 40 nets and kept a
@@ -146,7 +166,7 @@ foreach net [$block getNets] {
   foreach term [$net getITerms] {
     set inst [$term getInst]
     set name [$inst getName]
-    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![eco_kept $name $inst]} {
       odb::dbWire_destroy $wire
       incr touched
       break

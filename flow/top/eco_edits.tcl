@@ -257,3 +257,48 @@ proc eco_shift_hold {plans margin setup_keep} {
   puts "eco_shift_hold: [array size need] pins, $added buffers of $cell, $skipped pins left for their setup"
   return $added
 }
+
+# ----------------------------------------------------------------------------
+# Cells moved back onto their setup paths
+# ----------------------------------------------------------------------------
+
+# Reads the plan of move_plan.tcl and puts each listed cell at its point;
+# the legalizer then takes it to the nearest free site. Returns the number
+# of cells moved.
+proc eco_move_cells {plan} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $plan]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^endpoints [0-9]+ moved ([0-9]+)$} $text -> planned]} {
+    error "eco_edits: $plan is not complete"
+  }
+  set moved 0
+  foreach line [split $text "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "endpoints *" $line]} continue
+    if {![regexp {^move (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> name x y]} {
+      error "eco_edits: $plan has an unknown line '$line'"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_edits: $plan names no cell of the design, $name"
+    }
+    puts "eco_move_cells: $name from [$inst getLocation] to ($x, $y) um"
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved != $planned} {
+    error "eco_edits: $plan plans $planned moves and lists $moved"
+  }
+  puts "eco_move_cells: $moved cells moved"
+  return $moved
+}
+
+# A cell's master without its threshold-voltage flavour: the kit's flavours
+# of a cell share its footprint, its pins and their shapes
+proc eco_footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
