@@ -12,26 +12,56 @@ FLAT_OUT    := build/flat-timing
 # hand-off views of the Vt ECO databases and their integrator check. Every
 # step runs whatever an earlier one gave, and the log ends with a line per
 # step. It is not part of CI.
-SIGNOFF_STEPS ?= signoff-tile signoff-top tile-vt top-vt signoff-tile-vt signoff-top-vt own-checks \
-                 handoff handoff-check
+#
+# Once the tile's views are written, the tile's own steps (its sign-off, its
+# Vt ECO and that ECO's sign-off) run beside the top's build, which uses
+# only the closed tile's views, on SIGNOFF_TILE_JOBS cores so that the top's
+# routing keeps its own eight; their output goes to a log of their own in
+# SIGNOFF_STEPS_DIR. The top's Vt ECO reads the tile's, so the last steps
+# wait for both.
+SIGNOFF_TILE_STEPS ?= signoff-tile tile-vt signoff-tile-vt
+SIGNOFF_TOP_STEPS  ?= top-final signoff-top
+SIGNOFF_LAST_STEPS ?= top-vt signoff-top-vt own-checks handoff handoff-check
+SIGNOFF_STEPS_DIR  := build/signoff-steps
+SIGNOFF_TILE_JOBS  ?= 6
+
+# Runs the steps in STEPS and writes a line per step to RESULTS
+define signoff_steps
+	@for step in $(1); do \
+	  if $(MAKE) $$step $(3); then result=pass; else result=FAIL; fi; \
+	  echo "$$step: $$result" >> $(2); \
+	done
+endef
+
+.PHONY: signoff-branch-tile signoff-branch-top
 
 signoff:
 	$(MAKE) tile-views
-	$(MAKE) top-final
-	@status=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) $$step; then result=pass; else result=FAIL; status=1; fi; \
-	  summary="$$summary$$step: $$result\n"; \
-	done; \
-	printf "\nsignoff steps\n$$summary"; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STEPS_DIR); mkdir -p $(SIGNOFF_STEPS_DIR)
+	@echo "tile steps ($(SIGNOFF_TILE_STEPS)) beside the top's, in $(SIGNOFF_STEPS_DIR)/tile.log"
+	-$(MAKE) -j2 signoff-branch-tile signoff-branch-top
+	$(call signoff_steps,$(SIGNOFF_LAST_STEPS),$(SIGNOFF_STEPS_DIR)/last.txt,)
+	@printf "\nsignoff steps\n"; \
+	cat $(SIGNOFF_STEPS_DIR)/tile.txt $(SIGNOFF_STEPS_DIR)/top.txt $(SIGNOFF_STEPS_DIR)/last.txt; \
+	n=$$(cat $(SIGNOFF_STEPS_DIR)/*.txt | wc -l); \
+	want=$$(echo $(SIGNOFF_TILE_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_LAST_STEPS) | wc -w); \
+	if [ "$$n" -ne "$$want" ]; then echo "signoff: $$n step results for $$want steps"; exit 1; fi; \
+	! grep -q FAIL $(SIGNOFF_STEPS_DIR)/*.txt
+
+signoff-branch-tile:
+	$(call signoff_steps,$(SIGNOFF_TILE_STEPS),$(SIGNOFF_STEPS_DIR)/tile.txt,SIGNOFF_JOBS="-j $(SIGNOFF_TILE_JOBS)" \
+	  >> $(SIGNOFF_STEPS_DIR)/tile.log 2>&1)
+
+signoff-branch-top:
+	$(call signoff_steps,$(SIGNOFF_TOP_STEPS),$(SIGNOFF_STEPS_DIR)/top.txt,)
 
 # Each run writes its figures to runs/signoff.csv, which is committed with
 # the README that quotes them.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?=
 
 signoff-tile:
-	signoff run signoff/neuron_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/neuron_tile
+	signoff run signoff/neuron_tile.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/neuron_tile
 
 signoff-top:
 	signoff run signoff/neuron_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/neuron_engine

@@ -141,7 +141,7 @@ VT_SIGNOFF_TOP  ?= $(SIGNOFF_OUT)/neuron_engine.vt
 VT_SIGNOFF_ARGS ?=
 
 signoff-tile-vt:
-	signoff run signoff/neuron_tile.vt.toml $(SIGNOFF_FLAGS) $(VT_SIGNOFF_ARGS) --out $(VT_SIGNOFF_TILE) \
+	signoff run signoff/neuron_tile.vt.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS) $(VT_SIGNOFF_ARGS) --out $(VT_SIGNOFF_TILE) \
 	  -D closed=$(patsubst %/,%,$(dir $(VT_TILE_IN))) -D eco=$(VT_TILE_DIR)
 
 signoff-top-vt:

@@ -171,7 +171,8 @@ timing view, with its bad-input cases (`tests/views`).
 | `make -j 4 ci` | every check above, four at a time |
 | `make tile-views` | the tile from synthesis to GDS, its ECO, and its LEF and Liberty views, one corner a session |
 | `make top-final` | the top from synthesis to GDS on the tile's views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`own-checks`); outside CI |
+| `make signoff` | both levels to GDS with their ECOs, `signoff run` on each closed level and each Vt ECO, the project's own checks (`own-checks`), the hand-off views and their integrator check; the tile's sign-off and Vt ECO run beside the top's build; outside CI |
+| `make handoff` | the hand-off views of both levels from the Vt ECO databases, with their manifest (`make handoff-check` reads them as an integrator) |
 | `make own-checks` | Vt mix and floorplan of both final databases, scan shift of both levels, flat timing, four-state run |
 | `make flat-timing` | both levels' final netlists and extracted wires in OpenSTA, setup at SS and hold at FF, in both modes |
 
