@@ -166,7 +166,7 @@ TILE_ECO_HOLD_MARGIN := 15
 tile-eco: tile-route
 	$(STAMP) $(TILE)/5_4_eco.stamp --log $(TILE)/logs/5_4_eco.log \
 	  --inputs $(TILE)/5_3_route.odb $(TILE)/5_3_route.spef $(TILE_SDC) $(COMMON) $(TILE_CORNERS) \
-	  flow/tile/eco.tcl --outputs $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef -- \
+	  flow/tile/eco.tcl flow/eco_route.tcl --outputs $(TILE)/5_4_eco.odb $(TILE)/5_4_eco.spef -- \
 	  env $(TILE_ENV) ODB_IN=$(TILE)/5_3_route.odb ODB_OUT=$(TILE)/5_4_eco.odb SDC=$(TILE_SDC) \
 	  SPEF_IN=$(TILE)/5_3_route.spef SPEF_OUT=$(TILE)/5_4_eco.spef HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/tile/eco.tcl

@@ -202,7 +202,7 @@ top-eco: top-route
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_3_route.odb SPEF_IN=$(TOP)/5_3_route.spef \
 	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PLAN_OUT=$(TOP_MOVE_PLAN) $(OPENROAD) flow/top/move_plan.tcl
 	$(STAMP) $(TOP)/5_4_eco_ff.stamp --log $(TOP)/logs/5_4_eco_ff.log \
-	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
+	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl flow/eco_route.tcl \
 	  flow/top/clock_eco.tcl $(TOP_CLOCK_PLAN) $(TOP_MOVE_PLAN) \
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
@@ -210,7 +210,7 @@ top-eco: top-route
 	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" MOVE_PLAN=$(TOP_MOVE_PLAN) ROUTE_ALL=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ff,5_4_shift_plan,$(TOP_ECO_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
-	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
+	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl flow/eco_route.tcl \
 	  $(call shift_plans,5_4_shift_plan) \
 	  --outputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco_ff.odb ODB_OUT=$(TOP)/5_4_eco_ss.odb \
@@ -221,7 +221,7 @@ top-eco: top-route
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ss,5_4_shift_check,$(TOP_ECO_CHECK_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_check.stamp --log $(TOP)/logs/5_4_eco_check.log \
-	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl \
+	  --inputs $(TOP)/5_4_eco_ss.odb $(TOP)/5_4_eco_ss.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl flow/eco_route.tcl \
 	  $(call shift_plans,5_4_shift_check) \
 	  --outputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF STAGE=5_4_eco_check ODB_IN=$(TOP)/5_4_eco_ss.odb ODB_OUT=$(TOP)/5_4_eco.odb \

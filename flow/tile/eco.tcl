@@ -150,7 +150,12 @@ global_route -end_incremental
 # Route and extract
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORT_DIR)/5_4_eco_drc.rpt -verbose 1
+# The touched nets against the kept wires, with a whole route if the router
+# stops on a pin without an access point (eco_route.tcl): the tile's ECO of
+# the build of 2026-12-23 stopped so on the SE pin of
+# g_lane[0].u_lane.g_slot[0].acc_v[1] in its second pass.
+source $::env(FLOW_DIR)/eco_route.tcl
+eco_detailed_route $::env(REPORT_DIR)/5_4_eco_drc.rpt $::env(REPORT_DIR)/5_4_eco_route.log 0
 write_db $::env(ODB_OUT)
 check_antennas -report_file $::env(REPORT_DIR)/5_4_eco_antennas.rpt
 

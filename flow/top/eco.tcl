@@ -293,43 +293,10 @@ if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_
 # that it had not touched (the worst 316.5 ps before), and hold at FF moves
 # by several ps. The later sessions, which add a few hundred cells at most,
 # route only the nets that they touched, and fall back to a whole route if
-# the router stops on a pin without an access point.
-proc destroy_signal_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
+# the router stops on a pin without an access point (eco_route.tcl).
+source $::env(FLOW_DIR)/eco_route.tcl
 set route_all [expr {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)}]
-if {$route_all} {
-  puts "nets whose wires were taken off to be routed again from their guides: [destroy_signal_wires]"
-}
-
-set route_log $::env(REPORT_DIR)/${stage}_route.log
-utl::teeFileBegin $route_log
-set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
-utl::teeFileEnd
-set stopped_on_access 0
-if {$failed} {
-  set handle [open $route_log]
-  set stopped_on_access [regexp {DRT-1231} "[read $handle] $message"]
-  close $handle
-}
-if {$failed && !$route_all && $stopped_on_access} {
-  puts "detailed route of the touched nets stopped on a pin without an access point ($message);\
-        every net is routed again from its guides: [destroy_signal_wires] nets"
-  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1} message]
-}
-if {$failed} {
-  error "detailed route of the ECO stopped: $message"
-}
+eco_detailed_route $::env(REPORT_DIR)/${stage}_drc.rpt $::env(REPORT_DIR)/${stage}_route.log $route_all
 
 # Violations left at the end are cleared the same way and routed again.
 # In run P9 the SS session ended its route with 20 shorts and spacing
