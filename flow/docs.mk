@@ -1,5 +1,5 @@
 # ============================================================================
-# docs.mk : power by group and the pin table of the integration notes
+# docs.mk : power by group, the pin table and the chain table of the integration notes
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -46,3 +46,15 @@ doc-pins:
 	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(TOP)/6_final.odb $(DOC_OUT)/neuron_engine.lef \
 	  | openroad -no_init -no_splash -exit > $(DOC_OUT)/abstract.log 2>&1
 	python3 flow/pin_table.py $(DOC_OUT)/neuron_engine.lef $(PIN_DOC)
+
+# ----------------------------------------------------------------------------
+# Scan-chain table of the top
+# ----------------------------------------------------------------------------
+
+# From the chain reports of the top's and the tile's build (flow/scan_stitch.py).
+CHAIN_DOC ?= doc/chains_neuron_engine.rst
+
+.PHONY: doc-chains
+
+doc-chains:
+	python3 flow/chain_table.py $(TOP_REPORT)/scan_chains.txt $(TILE_REPORT)/scan_chains.txt $(CHAIN_DOC)

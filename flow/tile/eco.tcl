@@ -150,22 +150,28 @@ global_route -end_incremental
 # Route and extract
 # ----------------------------------------------------------------------------
 
-# The touched nets against the kept wires, with a whole route if the router
-# stops on a pin without an access point (eco_route.tcl): the tile's ECO of
-# the build of 2026-12-23 stopped so on the SE pin of
-# g_lane[0].u_lane.g_slot[0].acc_v[1] in its second pass.
+# Every signal and clock net is routed again from its guides (eco_route.tcl
+# with route_all at 1), the touched nets from their new ones. Routed only
+# where it had touched nets, against the wires that it kept, the ECO of the
+# build of 2026-12-23 stopped in its second pass on a pin without an access
+# point (DRT-1231, the SE pin of g_lane[0].u_lane.g_slot[0].acc_v[1], a flop
+# that the ECO had not changed). Its whole route in the same session then
+# stopped moving at 501 violations (411 of them M1 and M2 spacing between
+# clock nets and the rails), while the same database, routed whole from its
+# guides in a session of its own, ended with 0 violations after six passes.
 source $::env(FLOW_DIR)/eco_route.tcl
-eco_detailed_route $::env(REPORT_DIR)/5_4_eco_drc.rpt $::env(REPORT_DIR)/5_4_eco_route.log 0
+eco_detailed_route $::env(REPORT_DIR)/5_4_eco_drc.rpt $::env(REPORT_DIR)/5_4_eco_route.log 1
+
+# The clean-up rounds of the top's ECO; a violation left stops the stage,
+# with the database written for its diagnosis (the stage of that build had
+# passed its 501 violations on to the tile's views).
+set violations [eco_clean_up $::env(REPORT_DIR)/5_4_eco_drc.rpt]
 write_db $::env(ODB_OUT)
 check_antennas -report_file $::env(REPORT_DIR)/5_4_eco_antennas.rpt
-
-set violations 0
-if {[file exists $::env(REPORT_DIR)/5_4_eco_drc.rpt]} {
-  set handle [open $::env(REPORT_DIR)/5_4_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
 puts "drc violations after the ECO: $violations"
+if {$violations > 0} {
+  error "eco.tcl: $violations routing violations left after the ECO's clean-up rounds"
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)

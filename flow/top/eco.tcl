@@ -187,71 +187,8 @@ global_route -end_incremental
 # Route and extract
 # ----------------------------------------------------------------------------
 
-# Nets named in a router's violation report lose their wires. With a halo
-# (um), so do the nets of every cell that lies within it of a violation's
-# box, except nets of more than 30 pins, so that a violation against a
-# wire that the router keeps each time gets room.
-proc clear_violations {report {halo 0}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cleared 0
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
-  set boxes {}
-  foreach {-> x1 y1 x2 y2} [regexp -all -inline \
-      {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $text] {
-    lappend boxes [list [expr {($x1 - $halo) * $dbu}] [expr {($y1 - $halo) * $dbu}] \
-                        [expr {($x2 + $halo) * $dbu}] [expr {($y2 + $halo) * $dbu}]]
-  }
-  set nets {}
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {$halo > 0} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      set ibox [$inst getBBox]
-      foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$ibox xMax] < $x1 || [$ibox xMin] > $x2 || [$ibox yMax] < $y1 || [$ibox yMin] > $y2} continue
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && [llength [$net getITerms]] <= 30} {
-            lappend nets $net
-          }
-        }
-        break
-      }
-    }
-  }
-  foreach net [lsort -unique $nets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-proc count_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report]
-  set count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  return $count
-}
+# The ECO's route, its fallback and its clean-up rounds (eco_route.tcl)
+source $::env(FLOW_DIR)/eco_route.tcl
 
 # The FF session of P8 ended with 123 violations, 87 of them M2 shorts
 # between new hold-buffer nets and old wires that the router kept. Both
@@ -294,22 +231,11 @@ if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_
 # by several ps. The later sessions, which add a few hundred cells at most,
 # route only the nets that they touched, and fall back to a whole route if
 # the router stops on a pin without an access point (eco_route.tcl).
-source $::env(FLOW_DIR)/eco_route.tcl
 set route_all [expr {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)}]
 eco_detailed_route $::env(REPORT_DIR)/${stage}_drc.rpt $::env(REPORT_DIR)/${stage}_route.log $route_all
 
-# Violations left at the end are cleared the same way and routed again.
-# In run P9 the SS session ended its route with 20 shorts and spacing
-# violations that stayed after their own nets were routed once more, so
-# later rounds also free the wires of the cells around each violation.
 set drc_report $::env(REPORT_DIR)/${stage}_drc.rpt
-foreach halo {0 2 4} {
-  set violations [count_violations $drc_report]
-  puts "drc violations before the clean-up round with a ${halo} um halo: $violations"
-  if {$violations == 0} break
-  puts "nets cleared: [clear_violations $drc_report $halo]"
-  detailed_route -output_drc $drc_report -verbose 1
-}
+eco_clean_up $drc_report
 
 # Every net that joins two pins or more has wires now
 source $::env(FLOW_DIR)/top/open_nets.tcl
