@@ -72,6 +72,12 @@ V6     8da8281    top     Vt ECO on P14       +7.7 ps    0             +14.9 ps 
 V7     dd88974    top     Vt ECO on P14,      +7.8 ps    0             +14.9 ps  -         -      1.6% SLVT, 95.5% RVT     ``vt-eco.rst``
                           port paths kept;
                           signoff PASS
+T9     c2dca42    tile    GDS, ECO, views,    +13.9 ps   0             +9.6 ps   0         0      56,978 cells, 64.0%;     ``release.rst``
+                          signoff PASS                                                            ECO routed whole
+V8     c2dca42    tile    Vt ECO on T9,       +15.2 ps   0             +9.6 ps   -         0      4.5% SLVT, 86.9% RVT     ``release.rst``
+                          signoff PASS
+P15    c2dca42    top     detailed route;     +18.3 ps   0             -128.5    0         0      53.4% after the route;   ``release.rst``
+                          ECO not ended                                ps                         hold before the ECO
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -1,0 +1,205 @@
+..
+   ============================================================================
+   release.rst : the release build from an empty build folder (runs T9, P15)
+   ============================================================================
+
+==========================================================
+Release build from an empty build folder (runs T9 and P15)
+==========================================================
+
+The machine of the earlier runs was replaced, and its build folder went
+with it. Both levels are therefore built again, as the release build, in a
+fresh clone of the repository whose build folder started empty, with
+``make signoff``. The tile of this build is run T9 and the top run P15.
+
+1 How the build ran
+===================
+
+The clone was made at commit ``764cdcb`` and built with ``make tile-views
+synth-top``; ``make signoff`` then ran on the later commits below, each
+pulled into the same clone. Every stage is stamped with the content of its
+inputs, so a stage ran again only where a commit changed one of them.
+
+===========  ===========================================================  =====================
+Commit       Change                                                       Stages run again
+===========  ===========================================================  =====================
+``764cdcb``  the top's ECO moves cells back onto their setup paths        (first build)
+``e78e17b``  ``make signoff`` runs the tile's steps beside the top's      none
+``85f1a78``  the tile's ECO falls back to a whole route on DRT-1231       the tile's ECO onward
+``c2dca42``  the tile's ECO routes every net from its guides, and stops   the tile's ECO onward
+             on a violation left
+===========  ===========================================================  =====================
+
+The machine has 15 cores and 47 GB. Detailed routing runs on eight threads
+and every other stage on four, as in every earlier run.
+
+2 Run T9: the tile
+==================
+
+T9 is T8's scripts but for its ECO stage. Synthesis gave the same 54,425
+cells as T8, and the global route stage read the same +10.1 ps of setup at
+SS. The detailed route went from 12,924 violations to 0 in seven passes
+(T8: 12,988 to 0 in eight), and read +7.2 ps of setup at SS and +8.2 ps of
+hold at FF on its extraction (T8 +5.1 and +6.8 ps), so from the detailed
+route on T9 is a database of its own.
+
+2.1 The ECO's route
+-------------------
+
+The ECO stage of ``764cdcb`` added 22 input port buffers, 67 output port
+buffers, 15 slew buffers on 8 nets and 508 hold buffers, and routed its 561
+touched nets against the wires that it kept. Its router stopped in the
+second pass::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.g_slot\[0\].acc_v\[1\]$_DFF_P_/SE does not have access point
+
+though its pin access had found an access point on every pin
+(``#stdCellPinNoAp = 0``), and the flop was one that the ECO had neither
+moved nor resized, and no cell within 0.6 um beside it or 0.3 um above or
+below it was added or moved. The top's ECO
+had met the same stop in runs P8, P9 and P14, always on a net that the ECO
+had not touched, and its later sessions fall back to a whole route in the
+same session. Commit ``85f1a78`` gave the tile's ECO that fallback. Its
+whole route then stopped moving::
+
+    13,496, 2,850, 2,234, 539, 503 (passes 5 to 15), 502, 501 (passes 18 to 26)
+
+and 411 of the 501 violations left were M1 and M2 spacing between clock
+nets (most with the tree's non-default rules) and the rails. The stage did
+not count its violations as a failure, so it passed them on to the tile's
+views and the top's floorplan had begun on them; the release build was
+stopped there.
+
+Two probes on the ECO's database as it stood before its route (written by
+the ECO's own script cut before ``detailed_route``), each in a session of
+its own on seven threads, separated the causes:
+
+=========================================  =====================================
+Probe                                      Violations after each pass
+=========================================  =====================================
+every signal and clock wire taken off      12,995, 2,349, 1,733, 38, 5, 5, 0
+signal wires taken off, clock wires kept   13,942, 1,674, 1,284, 47, 24, 12, 10, 10
+=========================================  =====================================
+
+A whole route from the guides ends clean when it is the session's first
+route; after a stopped route in the same session it did not. Commit
+``c2dca42`` therefore routes every net of the tile's ECO from its guides
+from the start (``eco_route.tcl`` with ``route_all`` at 1, as the top's first
+ECO session does), and the stage now stops on any violation left after
+the top's clean-up rounds, with the database written for its diagnosis.
+
+2.2 T9's ECO and sign-off
+-------------------------
+
+On ``c2dca42`` the ECO stage made the same edits (22 input and 67 output
+port buffers, 15 slew buffers on 8 nets, 508 hold buffers), took the wires
+off all 55,652 signal and clock nets and routed them from their guides in
+35 minutes::
+
+    12,995, 2,349, 1,733, 38, 5, 5, 0 violations
+
+The stage took 2,346 s in all and read on its own extraction:
+
+======================  ==========  ==========
+Corner                  Setup WNS   Hold WNS
+======================  ==========  ==========
+SS                      +13.9 ps    +37.3 ps
+FF                      +431.4 ps   +11.5 ps
+======================  ==========  ==========
+
+with 56,978 cells at 64.0% of the core, 25.0% SLVT and 72.8% RVT (T8's ECO
+session: +12.4 ps of setup at SS, +33.4 and +12.5 ps of hold at SS and FF).
+Fill, GDS and the three views, one corner a session, took about a minute.
+
+``signoff run signoff/neuron_tile.toml --record -j 6``, the first step of
+``make signoff``'s tile branch, ran beside the top's placement and route and
+ended in **SIGNOFF PASS** with 27 checks passed:
+
+=====================================  ===================================
+Figure                                 T9 (T8)
+=====================================  ===================================
+Setup at SS, func                      +13.9 ps (+12.4 ps)
+Setup at SS, shift                     +7,146 ps
+Hold at SS / TT / FF                   +34.8 / +21.3 / +9.6 ps (+29.5 / +18.4 / +9.5 ps)
+IR drop, VDD / VSS                     0.147% / 0.135% (0.145% / 0.133%)
+Power at TT                            2.1975 mW (2.196 mW)
+Gate simulation                        18 of 18 runs
+Coverage, lines / branches             98.5% / 97.1%
+Mutants, all / control                 26 of 30 / 19 of 20
+Cells after synthesis                  54,425
+=====================================  ===================================
+
+The worst hold at FF, +9.6 ps from ``param_addr[3]``, keeps more than the
+4 to 6 ps by which flat timing read hold inside a tile worse than the tile
+alone (``runs/closure.rst``, section 3). Its figures are in
+``runs/signoff.csv``.
+
+T9's GDS, routing layers only (``flow/render.py``):
+
+.. image:: img/neuron_tile_t9_gds.png
+   :width: 45%
+
+2.3 Run V8: the tile's Vt ECO on T9
+-----------------------------------
+
+``make tile-vt``, the tile branch's second step, ran the Vt ECO of
+``flow/vt.mk`` unchanged on T9's final database: 12,536 cells swapped
+between flavours of their footprint, none stepped back at the check
+sessions (SS, TT and FF, both modes), and the views written again from the
+ECO database, one corner a session, matched the closed views on all 285
+timing arcs of every corner and on the abstract (``views_compare.txt``:
+``PASS every arc within 0.01 in SS TT FF, abstract equal``), so the top's
+closure on T9's views stands.
+
+=====================================  ==================  ==================
+Standard cells (fill, decap, taps      T9 (closed)         V8 (ECO)
+left out)
+=====================================  ==================  ==================
+RVT                                    41,456 (72.8%)      49,543 (86.9%)
+LVT                                    1,275 (2.2%)        4,894 (8.6%)
+SLVT                                   14,248 (25.0%)      2,542 (4.5%)
+=====================================  ==================  ==================
+
+``signoff run signoff/neuron_tile.vt.toml --record -j 6`` ended in
+**SIGNOFF PASS** with 29 checks passed: setup +15.2 ps at SS (T9 +13.9),
+hold +34.8 / +21.3 / +9.6 ps at SS / TT / FF (unchanged), leakage at TT
+0.0425 mW against the goal of at most 0.1562 mW, 2.033 mW at TT on the
+workload (T9 2.198 mW), and the ``frozen`` check found 12,536 cells resized
+and no change of logic, placement, pins, outline, clock tree or wires. (V5,
+the same ECO on T8, gave 4.4% SLVT and 86.8% RVT.)
+
+3 Run P15: the top, as far as this build went
+==============================================
+
+The top's stages up to its route ran in the top branch of ``make signoff``
+on T9's views (the floorplan stages had run on the first, faulty T9 views,
+whose abstract was byte for byte the one written again, so their stamps
+stood):
+
+=====================================  =========  ====================================
+Stage                                  Time       Result
+=====================================  =========  ====================================
+Grid                                   167 s      -
+Global placement and scan stitch       170 s      -
+Detailed placement, timing repair      125 s      -
+Clock tree, hold at FF                 113 s      -
+Global route and repair                89 s       +26.4 ps at SS, no overflow
+Detailed route                         1,638 s    8,583 to 0 violations in 7 passes
+=====================================  =========  ====================================
+
+The route stage read +18.3 ps of setup at SS on its extraction, with
+53.4% of the core used,
+and -128.5 ps of hold at FF before the ECO's hold repair.
+
+The ECO's move plan (``flow/top/move_plan.tcl``) read the route at SS with
+the SS session's 25 ps margin and found one endpoint under it,
+``u_result_spine.data_out[51]`` at +18.3 ps, whose AO32x1 ``_31020_`` sat at
+(508.1, 161.1) um between an input at (451.2, 164.6) and its load at
+(460.4, 160.8), a detour of 95.3 um; its other inputs kept 225.7 to
+547.3 ps of slack against at most 51.2 um more wire. The FF session moved
+it to (455.8, 162.7) um, added 1,516 cells of hold repair and routed its
+40,030 nets whole from their guides.
+
+The FF session, the SS and check sessions, the top's sign-off, its Vt ECO
+and the hand-off had not ended when this record was written; the build is
+resumed from its stamps.

@@ -13,20 +13,22 @@ ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ## Targets and results
 
-Both levels are signed off as closed designs: `signoff run` gives SIGNOFF
-PASS for the tile (run T8), the top (run P14) and both Vt ECOs (runs V5
-and V7). Not closed yet: flat timing misses setup by 1.6 ps on one path,
-and the hand-off views and the release are not made from these runs (see
-the next section).
+Both levels have been signed off as closed designs: `signoff run` gave
+SIGNOFF PASS for the tile (runs T8 and T9), the top (run P14) and the Vt
+ECOs (runs V5, V7 and V8). The release build, `make signoff` from an empty
+build folder on a new machine (`runs/release.rst`), has rebuilt and signed
+off the tile and its Vt ECO (T9 and V8, commit `c2dca42`) and routed the
+top (P15); the top's ECO, its sign-off, its Vt ECO, flat timing and the
+hand-off views of that build had not ended at commit time. Not closed yet:
+flat timing missed setup by 1.6 ps on one path of P14, and the release
+1.0 is not made (see the next section).
 The figures come from the runs named in the last column, whose records and table are in `runs/`:
-run T8 of the tile (built from an empty build folder on commit `a88ef8a`,
-signed off), run V5 of its Vt ECO (signed off), run P14 of the top on T8's
+run T9 of the tile and its Vt ECO V8 (the release build, commit `c2dca42`,
+figures in `runs/signoff.csv`), run P14 of the top on T8's
 views (route of commit `ac2fc6c`, ECO of commit `172bd01` but for its FF
 session, made on `89cf781`; `runs/closure.rst` section 14; figures from
-its sign-off run of commit `a1348a1`, whose figures are in
-`runs/signoff.csv`), run
-V6 and V7 of the top's Vt ECO (commits `8da8281` and `dd88974`; V7
-signed off), and, for
+its sign-off run of commit `a1348a1`), run
+V7 of the top's Vt ECO (commit `dd88974`, signed off), and, for
 earlier figures, run P8 (sign-off's physical checks of stages of `5152e5f`
 to `22df507`). The RTL is frozen at commit `ed92c62`.
 
@@ -34,10 +36,10 @@ to `22df507`). The RTL is frozen at commit `ed92c62`.
 |---|---|---|---|
 | Throughput | 16 updates in 20 cycles | `cycles_per_round` 20 | bench `+test=workload` |
 | Latency, read to spike | at most 40 cycles | 38 on every lane, type and set | bench `+test=workload` |
-| Tile setup, SS, 1.25 ns | met | +12.4 ps (signoff; T7 +16.8 ps) | T8 |
-| Tile hold, SS / TT / FF | met | +29.5 / +18.4 / +9.5 ps (signoff; T7 +36.9 / +20.6 / +11.4 ps) | T8 |
-| Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.145% VDD, 0.133% VSS against 1%; gate simulation 18 of 18 | T8 |
-| Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.4% SLVT, 86.8% RVT; leakage at TT 0.0421 mW (goal at most 0.1562 mW); SIGNOFF PASS | V5 |
+| Tile setup, SS, 1.25 ns | met | +13.9 ps (signoff; T8 +12.4 ps) | T9 |
+| Tile hold, SS / TT / FF | met | +34.8 / +21.3 / +9.6 ps (signoff; T8 +29.5 / +18.4 / +9.5 ps) | T9 |
+| Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.135% VSS against 1%; gate simulation 18 of 18 | T9 |
+| Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.5% SLVT, 86.9% RVT; leakage at TT 0.0425 mW (goal at most 0.1562 mW); SIGNOFF PASS | V8 |
 | Top setup, SS / TT / FF | met | +7.7 / +199.5 / +281.4 ps functional, +160.7 ps shift at SS (SIGNOFF PASS; P13 -8.7 ps); flat -1.6 ps at SS on one path | P14 |
 | Top hold, SS / TT / FF | met | +23.9 / +18.5 / +14.9 ps, both modes (signoff) | P14 |
 | Top slew and capacitance | within the Liberty limits, tile inputs included | 13 of 13 electrical items passed (signoff) | P14 |
@@ -46,20 +48,20 @@ to `22df507`). The RTL is frozen at commit `ed92c62`.
 | Top IR drop | at most 2% | 1.24%, 8.7 mV (signoff) | P14 |
 | Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18 | P14 |
 | Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps) | V7 |
-| Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 24.9% SLVT, 72.8% RVT | T8 |
+| Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T9 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.2% SLVT, 82.8% RVT | P14 |
-| Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,954 routed | T8 |
+| Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,978 routed | T9 |
 | Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 37,254 after the ECO | P14 |
-| Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T8 |
+| Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T9 |
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.3% after the ECO | P14 |
 | Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P8 |
 | Spine registers | in the spine region | 232 of 232 | P8 |
 | Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes (1,640 cycles) | T7 |
 | Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with the tiles' own gates; shift passes (on P7 and T5) | P7 |
 | Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
-| Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T8 |
+| Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T9 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI |
-| Mutants caught, tile | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | T8 |
+| Mutants caught, tile | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | T9 |
 
 Timing is with 5% derate early and late, 40 ps setup and 10 ps hold
 uncertainty. The SRAMs have a typical view only, so every slow-corner
@@ -76,7 +78,12 @@ to GDS with scan stitching, clock trees, routing, fill and ECO stages, the
 Vt ECO stages of both levels, the hand-off views (`make handoff`) with the
 integrator's check, and power by group (`runs/power.rst`).
 
-The tile is signed off: on run T8, built from an empty build folder on a
+The tile is signed off on run T9, the release build's tile, and its Vt ECO
+on run V8 (`runs/release.rst`): the tile's ECO now routes every net again
+from its guides, since routing only its touched nets stopped on a pin
+without an access point and the same-session fallback stuck at 501
+violations, which the stage then passed on unnoticed; it now stops on any
+violation left. Before that, on run T8, built from an empty build folder on a
 new machine, `signoff run signoff/neuron_tile.toml --record` ended in
 SIGNOFF PASS with 27 checks passed (both modes at SS, TT and FF, DRC, LVS,
 IR, equivalence, the RTL check, gate simulation, coverage and mutants), as
@@ -131,16 +138,21 @@ Open (the misses with their figures in `signoff/pending`):
   -1.6 ps on the same tile-1 path in the functional mode (+7.7 ps through
   the tile's view), hold at FF +14.4 ps; the shift mode passes (+160.7 and
   +14.8 ps).
-- The nine bench runs take 58 to 78 s against the 40 s that `signoff`
+- The nine bench runs take 42 to 78 s against the 40 s that `signoff`
   advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
   exhaustive exp/log check and one changes results only at record spacings
   that the schedule never allows (`runs/mutants.rst`).
-- The hand-off views (`make handoff`) and release 1.0 are not made from
-  P14 and V7, and one `make signoff` from an empty build folder has not
-  been run on these commits. (The top's Vt ECO is closed by run V7; run
-  V6, which swapped the top's port paths, missed setup at SS by 2.8 ps in
-  sign-off, `runs/vt-eco.rst` sections 7 and 8.)
+- The release build (`make signoff` from an empty build folder, commit
+  `c2dca42`) had signed off the tile and its Vt ECO and routed the top
+  when it was stopped; the top's ECO (with the move of cells back onto
+  their setup paths, `flow/top/move_plan.tcl`, not yet run to its end), the
+  top's sign-off, its Vt ECO, flat timing, the own checks and the hand-off
+  views (`make handoff`) of that build, and release 1.0, are still to come.
+  The integration notes and `runs/power.rst` still give the figures of
+  runs P7, T5 and P8. (The top's Vt ECO is closed by run V7; run V6, which
+  swapped the top's port paths, missed setup at SS by 2.8 ps in sign-off,
+  `runs/vt-eco.rst` sections 7 and 8.)
 
 ## RTL freeze and outlines
 
