@@ -164,29 +164,12 @@ i mod 2 of tile i/2 (1,512 flops) and then 296 or 297 of the top's own scan
 flops, and leaves at ``scan_out[i]``. The kit's scan flop ``SDFHx1`` has
 only an inverting output, so a bit leaves a chain of odd length inverted.
 Where a chain passes from the core clock to the AXI clock branch, a ``DLLx1``
-lockup latch sits between the two. The chains of run P7 are given in the
-following table. Shift takes 1,809 ``clk`` cycles to fill every chain.
+lockup latch sits between the two. The chains of run P15 (the release
+build's top, stitched on T9) are given in the following table, generated
+from the two levels' chain reports (``make doc-chains``). Shift takes 1,809
+``clk`` cycles to fill every chain.
 
-=======  =======  ==========  =========  ======  ========  =======
-Chain    Tile     Tile chain  Top flops  Length  Inverts   Lockup
-=======  =======  ==========  =========  ======  ========  =======
-0        0        0           296        1,808   no        no
-1        0        1           296        1,808   no        no
-2        1        0           296        1,808   no        yes
-3        1        1           296        1,808   no        no
-4        2        0           296        1,808   no        no
-5        2        1           297        1,809   yes       no
-6        3        0           296        1,808   no        yes
-7        3        1           296        1,808   no        yes
-8        4        0           297        1,809   yes       no
-9        4        1           297        1,809   yes       no
-10       5        0           296        1,808   no        yes
-11       5        1           297        1,809   yes       no
-12       6        0           297        1,809   yes       no
-13       6        1           296        1,808   no        yes
-14       7        0           297        1,809   yes       no
-15       7        1           296        1,808   no        no
-=======  =======  ==========  =========  ======  ========  =======
+.. include:: chains_neuron_engine.rst
 
 The chains are stitched by location after placement, so their order and the
 split between chains change with every build. The chain report of the build

@@ -64,9 +64,9 @@ def main():
         length = tile_flops + flops
         inverts = (tile_inversions + inversions) % 2 == 1
         table.append([str(chain), str(tile_index), str(tile_chain), f"{flops:,}", f"{length:,}",
-                      "yes" if inverts else "no", str(lockups) if lockups else "no"])
+                      "yes" if inverts else "no", str(lockups)])
 
-    header = ["Chain", "Tile", "Tile chain", "Top flops", "Length", "Inverts", "Lockup"]
+    header = ["Chain", "Tile", "Tile chain", "Top flops", "Length", "Inverts", "Lockups"]
     widths = [max(len(row[i]) for row in table + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [
