@@ -14,9 +14,12 @@ of its own. This document gives what the chip needs to place, clock, reset,
 test, supply and time it. Ports and registers are defined in the interface
 document (*Neuron update engine: interface*) and the function in the
 specification (*Neuron update engine: specification*). Figures that come
-from a build name their run (P7 to P12 for the top, T5 to T7 for the
-tile, V4 for the tile's Vt ECO), whose records are in the run table. The
-tile is signed off (runs T7 and V4); the top is not (section 10).
+from a build name their run (P7 to P15 for the top, T5 to T9 for the
+tile, V4 to V8 for the Vt ECOs), whose records are in the run table. The
+tile is signed off (runs T9 and V8, the release build) and so is the top
+(runs P14 and V7); the release build's top, run P15, had not reached its
+sign-off when these notes were last written, and figures of runs P7 and P8
+below wait for its figures (section 10).
 
 
 1 Block
