@@ -171,10 +171,22 @@ if {$step eq "write"} {
 # Timing of the closed design
 # ----------------------------------------------------------------------------
 
+# As in sign-off, the parasitics come before the SDC, whose at_mean_arrival
+# picks the ports' reference register from the clock arrivals of the moment
+# it is read, and every ICG's SE pin is held at 0 before it: with SE at 1
+# (scan_en in shift mode) an ICG passes no rising edge in OpenSTA and the
+# registers behind it go untimed, while sign-off times them through the
+# gate. With ENA not constant the gate passes the clock and its
+# clock-to-output arc is the same (flow/top/shift_plan.tcl gives the run
+# that showed the reference register's effect on the top's port paths).
+read_spef $::env(SPEF)
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+if {[llength $gate_enables]} {
+  set_case_analysis 0 $gate_enables
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set cell_of [dict create]
 foreach cell [get_cells *] {

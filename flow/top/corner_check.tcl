@@ -10,11 +10,14 @@
 
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ODB_IN)
+# Sign-off reads the parasitics before the SDC, and the SDC's
+# at_mean_arrival picks its reference register from the clock arrivals of
+# that moment; so does this session (see eco.tcl).
+read_spef $::env(SPEF_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
-read_spef $::env(SPEF_IN)
 
 set report $::env(REPORT)
 set handle [open $report w]

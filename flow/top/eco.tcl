@@ -9,13 +9,26 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/report.tcl
 read_db $::env(ODB_IN)
+
+# The parasitics come before the SDC, as in sign-off. The SDC times the
+# clocked ports against the register nearest the mean clock arrival
+# (at_mean_arrival), chosen from the arrivals at the moment it is read;
+# read before the extraction, it chose by the clock tree without wires. In
+# the release build's first run that session chose
+# u_dispatch_spine.data_out[15], whose clock arrives at 641.9 ps at SS with
+# the wires, while sign-off chose u_dispatch_spine.data_out[124] at
+# 575.1 ps; the shift-mode plan then found no port path under its margin,
+# and sign-off read s_axi_wdata[14] to u_axi_regs.write_data[14] at
+# -23.6 ps. The reference stays the one chosen here for the session, while
+# this session's repairs move the arrivals by a few ps at most (the clock
+# tree's cells are not touched).
+read_spef $::env(SPEF_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $::env(SPEF_IN)
 
 # A session's reports carry its stage name (STAGE, by default from the corner)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_4_eco_[string tolower $corner]"}]

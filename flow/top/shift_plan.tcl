@@ -25,10 +25,10 @@
 
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ODB_IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set_parasitics
+
+# The parasitics come before the SDC, as in sign-off, since the SDC's
+# at_mean_arrival picks the ports' reference register from the clock
+# arrivals of the moment it is read (see eco.tcl).
 read_spef $::env(SPEF_IN)
 
 # An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which then
@@ -38,7 +38,20 @@ read_spef $::env(SPEF_IN)
 # clock-to-output arc is the same. On P10 after the SS session this view
 # found s_axi_wdata[19] to u_axi_regs.write_data[19] at -32.5 ps, where
 # sign-off read -35.2 ps; without it the path was not timed.
+#
+# It is set before the SDC, so that the registers behind the gates count in
+# the mean that picks the reference register, as they do in sign-off. On
+# the release build's first top ECO database, set after the SDC (and with
+# the SDC before the parasitics) it gave u_dispatch_spine.data_out[15] as
+# the reference and +43.2 ps on the path above at SS; set before, with the
+# parasitics first, it gives sign-off's u_dispatch_spine.data_out[124] and
+# sign-off's -23.59 ps; parasitics first but the gates set after gave a
+# third register and -6.7 ps.
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
 
 set margin $::env(HOLD_MARGIN)
 
