@@ -149,6 +149,17 @@ TOP_ECO_SS_HOLD_MARGIN := 0
 # P12: an AO22x2 into a tile at 320.005 ps in sign-off).
 TOP_ECO_SLEW_MARGIN := 10
 
+# The tiles' views carry scalar port constraints written with no slew at the
+# pin, so a slow slew at a tile's input makes the view optimistic against
+# flat timing (eco_buffer_tile_inputs in eco_edits.tcl, run P15's first ECO
+# database: -1.2 ps flat against +66.8 ps in the view at 232.8 ps of slew).
+# The SS session buffers the inputs under 150 ps of setup slack with over
+# 80 ps of slew, where the tile's first buffer slows by about 0.28 ps per ps
+# of slew (94.0 ps at 232.8 ps against 36.9 to 39.6 ps at 23 to 28 ps), so
+# that what is left of the gap (some 15 ps at 80 ps) stays inside the slack.
+TOP_ECO_TILE_INPUT_SLACK := 150
+TOP_ECO_TILE_INPUT_SLEW  := 80
+
 # The SS session's faster flavours and buffers shorten some paths at FF,
 # which it cannot see. A last FF session mends only the endpoints that they
 # brought under 8 ps, still above the flat gap, so that drift inside the
@@ -217,6 +228,7 @@ top-eco: top-route
 	  DRC_IN=$(TOP_REPORT)/5_4_eco_ff_drc.rpt \
 	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_SS_HOLD_MARGIN) \
 	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SHIFT_PLAN="$(call shift_plans,5_4_shift_plan)" \
+	  TILE_INPUT_SLACK=$(TOP_ECO_TILE_INPUT_SLACK) TILE_INPUT_SLEW=$(TOP_ECO_TILE_INPUT_SLEW) \
 	  SHIFT_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ss,5_4_shift_check,$(TOP_ECO_CHECK_HOLD_MARGIN))

@@ -200,6 +200,60 @@ the SS session's 25 ps margin and found one endpoint under it,
 it to (455.8, 162.7) um, added 1,516 cells of hold repair and routed its
 40,030 nets whole from their guides.
 
-The FF session, the SS and check sessions, the top's sign-off, its Vt ECO
-and the hand-off had not ended when this record was written; the build is
-resumed from its stamps.
+3.1 P15's first sign-off: shift hold on the port paths
+------------------------------------------------------
+
+The build ran on after that record, on ``c2dca42``. The FF session ended
+with +244.8 ps of setup slack on its FF extraction and no routing
+violation; the shift plan (``flow/top/shift_plan.tcl``, 15 ps margin) then
+listed 1, 1 and 209 port endpoints at SS, TT and FF, the SS session put 272
+BUFx2 before those 209 pins and 7 slew buffers, and read +25.3 ps of setup
+at SS; the check session's shift plan at 8 ps found no endpoint at any
+corner. Fill, GDS and the top's sign-off followed, which ended in
+**SIGNOFF FAIL** on one check::
+
+    FAIL  slack        39 of 42 items passed, 126 s
+            fail hold/shift/SS: -0.023587 ns (at least 0), s_axi_wdata[14] to u_axi_regs.write_data[14]$_DFFE_PP_/D; 15 of 11448 endpoints miss, by 0.174 ns in all
+            fail hold/shift/TT: -0.006734 ns (at least 0), s_axi_wdata[14] to u_axi_regs.write_data[14]$_DFFE_PP_/D; 3 of 11448 endpoints miss, by 0.01663 ns in all
+            fail hold/shift/FF: -0.001768 ns (at least 0), row_data[37] to u_row_port.beat_data[37]$_DFF_P_/D; 24 of 11448 endpoints miss, by 0.02097 ns in all
+
+Every other check passed, among them IR drop, gate simulation, clocks,
+electrical and the functional mode's slack at every corner.
+
+The shift SDC times every clocked port against the register nearest the
+clock's mean arrival (``at_mean_arrival``), and that register is chosen
+from the arrivals at the moment the SDC is read. Sign-off's session reads
+the parasitics first and then the SDC; the ECO's sessions read the SDC
+first and the extraction after it. On the ECO's final database:
+
+==========================================  ==================================  ===========  ======================
+Order in the session                        Reference register                  Its arrival  Slack, s_axi_wdata[14]
+                                                                                at SS        at SS
+==========================================  ==================================  ===========  ======================
+SDC, parasitics, ICG SE at 0 (the plan)     ``u_dispatch_spine.data_out[15]``   641.9 ps     +43.2 ps
+parasitics, SDC, ICG SE at 0                ``_48005_``                         592.0 ps     -6.7 ps
+parasitics, ICG SE at 0, SDC                ``u_dispatch_spine.data_out[124]``  575.1 ps     -23.59 ps
+sign-off                                    ``u_dispatch_spine.data_out[124]``  575.1 ps     -23.59 ps
+==========================================  ==================================  ===========  ======================
+
+The SE pins count too: sign-off times the registers behind the ICGs in
+shift mode, where OpenSTA with SE held at 1 passes no clock edge through
+the gate, so the plan holds SE at 0 (its comment gives the run that showed
+it), and only with that set before the SDC do the gated registers count in
+the mean as they do in sign-off. Commit ``07679f0`` reads the parasitics
+before the SDC in every session of the top's ECO (``eco.tcl``,
+``clock_plan.tcl``, ``move_plan.tcl``, ``shift_plan.tcl``,
+``corner_check.tcl``) and of the Vt ECO of both levels (``vt_eco.tcl``), and
+sets the ICGs' SE at 0 before the SDC in the shift plan and the Vt ECO. On
+the same database the new plan lists the 15 SS endpoints of sign-off with
+sign-off's slacks, from -23.6 ps at ``u_axi_regs.write_data[14]`` to
+-1.4 ps at ``u_axi_regs.write_data[13]``.
+
+The stages before the route (placement repair, clock tree, global route,
+detailed route) and the tile's ECO and views still read the SDC before
+their parasitics; they were not changed, since the tile signed off on them
+and the top's ECO sessions time its ports again on the extraction. It is
+listed among the open items of the README.
+
+The ECO sessions, the sign-off and everything after them were run again
+on ``07679f0`` from the route of P15, which did not change.

@@ -104,6 +104,10 @@ if {$corner eq "SS"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   eco_buffer_slews $::env(REPORT_DIR)/${stage}_slew_buffers.txt $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Tile inputs whose slew would make the tile's view optimistic, on paths
+  # near their limit (eco_edits.tcl)
+  eco_buffer_tile_inputs $::env(REPORT_DIR)/${stage}_tile_inputs.txt \
+    $::env(TILE_INPUT_SLACK) $::env(TILE_INPUT_SLEW)
 }
 
 # Flat timing reads hold 4 to 6 ps worse than a level alone, so hold is

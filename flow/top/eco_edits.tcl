@@ -166,6 +166,72 @@ proc eco_buffer_slews {report margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew at the tiles' inputs on paths near their limit
+# ----------------------------------------------------------------------------
+
+# The tile's timing view gives each data input a scalar setup and hold
+# constraint, written with no slew at the pin, while the first cells behind
+# the pin (the tile's hold buffers, BUFx2) slow down with the slew that the
+# top hands them. On run P15's first ECO database, flat timing read
+# u_dispatch_spine.data_out[86] to u_tile5/rec_data_q[50] at -1.2 ps at SS,
+# where the view read +66.8 ps: a NOR2x1 drove u_tile5/rec_in_data[50] at
+# 232.8 ps, and the tile's first hold buffer took 94.0 ps, against 36.9 to
+# 39.6 ps for the three behind it. Of the 880 data inputs of the tiles that
+# pin was the only one under 150 ps of setup slack at SS; 295 had more than
+# 100 ps of slew, all with more than 150 ps of slack.
+#
+# Each tile input with under SLACK_LIMIT (ps) of setup slack and over
+# SLEW_LIMIT (ps) of slew at this session's corner gets a BUFx12f of its
+# own part-way along its wire, as eco_buffer_slews places them, so that the
+# view's constraint holds near the slew it was written at.
+proc eco_buffer_tile_inputs {report slack_limit slew_limit} {
+  set block [ord::get_db_block]
+  set boxes [eco_block_boxes]
+  set dbu [$block getDbUnitsPerMicron]
+  set listed {}
+  set examined 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == neuron_tile"] -filter "direction == input"] {
+    set term [sta::sta_to_db_pin $pin]
+    set db_net [$term getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    # An untimed pin (a constant, or one with no path) reads as infinite
+    if {![string is double -strict $slew] || ![string is double -strict $slack] || abs($slack) > 1e6} continue
+    incr examined
+    if {$slack < $slack_limit && $slew > $slew_limit} {
+      lappend listed [list [get_full_name $pin] $slew $slack]
+    }
+  }
+  if {$examined == 0} {
+    error "eco_buffer_tile_inputs: no timed tile input pin"
+  }
+  set handle [open $report w]
+  puts $handle "# tile input pins under $slack_limit ps of setup slack and over $slew_limit ps of slew, of $examined timed, written by eco_buffer_tile_inputs"
+  set added 0
+  foreach row $listed {
+    lassign $row name slew slack
+    set pin [eco_pin $name]
+    set term [sta::sta_to_db_pin $pin]
+    set db_net [$term getNet]
+    lassign [eco_driver_location $db_net] dx dy
+    set box [$term getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set location [eco_outside_blocks [expr {($dx + $px) / 2.0}] [expr {($dy + $py) / 2.0}] $boxes]
+    puts $handle [format "%s slew %.1f slack %.1f buffer at %.3f %.3f" $name $slew $slack {*}$location]
+    puts "eco_buffer_tile_inputs: $name, slew $slew, slack $slack, buffer at $location"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name tile_input_buffer_$added -net_name tile_input_net_$added
+    incr added
+  }
+  puts $handle "buffers $added"
+  close $handle
+  puts "eco_buffer_tile_inputs: $added of $examined tile input pins buffered"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
 # Shift-mode hold on port paths
 # ----------------------------------------------------------------------------
 
