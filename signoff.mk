@@ -17,11 +17,14 @@ FLAT_OUT    := build/flat-timing
 # Vt ECO and that ECO's sign-off) run beside the top's build, which uses
 # only the closed tile's views, on SIGNOFF_TILE_JOBS cores so that the top's
 # routing keeps its own eight; their output goes to a log of their own in
-# SIGNOFF_STEPS_DIR. The top's Vt ECO reads the tile's, so the last steps
-# wait for both.
+# SIGNOFF_STEPS_DIR. The top's sign-off waits for the tile's, since its
+# levels check reads the tile's finished run: in the release build the
+# top's sign-off ran beside the tile's, which had emptied its folder, and
+# failed that check alone ("no run of its own has judged this GDS"). The
+# top's Vt ECO reads the tile's, so the last steps wait for both.
 SIGNOFF_TILE_STEPS ?= signoff-tile tile-vt signoff-tile-vt
-SIGNOFF_TOP_STEPS  ?= top-final signoff-top
-SIGNOFF_LAST_STEPS ?= top-vt signoff-top-vt own-checks handoff handoff-check
+SIGNOFF_TOP_STEPS  ?= top-final
+SIGNOFF_LAST_STEPS ?= signoff-top top-vt signoff-top-vt own-checks handoff handoff-check
 SIGNOFF_STEPS_DIR  := build/signoff-steps
 SIGNOFF_TILE_JOBS  ?= 6
 
