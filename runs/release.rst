@@ -255,5 +255,111 @@ their parasitics; they were not changed, since the tile signed off on them
 and the top's ECO sessions time its ports again on the extraction. It is
 listed among the open items of the README.
 
-The ECO sessions, the sign-off and everything after them were run again
-on ``07679f0`` from the route of P15, which did not change.
+3.2 The tile inputs' slew
+-------------------------
+
+Flat timing (``make flat-timing``) on the first ECO database, with T9's
+netlist and extraction in every tile, read setup at SS in the functional
+mode at -1.2 ps on one endpoint, ``u_dispatch_spine.data_out[86]`` to
+``u_tile5/rec_data_q[50]``, which the tile's view read at +66.8 ps; hold at
+FF passed in both modes (+9.9 ps), and the shift mode's setup passed
+(+42.1 ps). (The move plan had taken out P14's miss on the result spine.)
+The view gives each tile input one scalar setup and hold value, written
+with no slew at the pin, while a NOR2x1 drove ``u_tile5/rec_in_data[50]``
+through 16.4 fF at 232.8 ps of slew, and the tile's first hold buffer
+behind the pin then took 94.0 ps against 36.9 to 39.6 ps for the three
+after it. Of the tiles' 864 timed data inputs this pin was the only one
+under 150 ps of setup slack at SS; 295 had more than 100 ps of slew, all
+with more than 150 ps of slack.
+
+Commit ``bbaad05`` has the SS session buffer every tile input under
+150 ps of setup slack with over 80 ps of slew, with a BUFx12f part-way
+along its wire (``eco_buffer_tile_inputs`` in ``flow/top/eco_edits.tcl``).
+
+3.3 The ECO again, on ``bbaad05``
+---------------------------------
+
+The ECO sessions, fill and GDS ran again from P15's route, which did not
+change. Stage by stage:
+
+=================  ==========  =========================================================  ==============================
+Session            Time        Edits                                                      Result on its extraction
+=================  ==========  =========================================================  ==============================
+FF                 1,693 s     1,526 cells (hold, clock leaves, one move); 40,021 nets     setup +268.2 ps at FF,
+                               routed whole: 1,621 to 0 violations                        0 violations
+shift plan         46 s        23, 18 and 313 port endpoints under 15 ps at SS, TT, FF    -
+                               (first database: 1, 1 and 209)
+SS                 7,785 s     442 cells: 423 BUFx2 before 325 shift-mode pins, 16       setup +53.4 ps at SS
+                               slew buffers, 2 tile-input buffers (u_tile5 and            (first database +25.3 ps),
+                               u_tile7 ``rec_in_data[50]``, 237.2 and 89.5 ps of slew)    38 violations left
+check              1,292 s     1 BUFx2 (shift plan at 8 ps); 72 nets of the 38            hold +13.6 ps at FF,
+                               violations cleared: 140, 9, 2, 0 violations                0 violations
+=================  ==========  =========================================================  ==============================
+
+The SS session's route of its 776 touched nets stopped at 38 M2 shorts
+after 48 passes (1,621, 51, 8,735, 961, 552, 44, then 38 in every pass),
+and its three clean-up rounds (the violations' own 72 nets, then every net
+of the cells within 2 um and 4 um of them, 4,011 and 9,612 nets) each ended
+at the same 38. The shorts lay between pins of the shift-mode hold buffers
+and their neighbours in the register block, where the legalizer had put
+the 423 buffers side by side with the flops that they feed (up to 59.7 um
+from their pins). The check session, a session of its own, cleared the
+same 72 nets and its first route ended clean in four passes, as the tile's
+whole route from the guides did (section 2.1): a route that is a session's
+first converges where the same route after a stuck one does not. The
+session took 130 minutes, of which about 100 went to the stuck rounds; a
+fall-back to a new session after the first stuck round would save them,
+and is not made yet.
+
+
+3.4 P15's sign-off and flat timing
+----------------------------------
+
+``make signoff`` on ``bbaad05`` ran the top's sign-off beside the tile's,
+as its ``signoff.mk`` then did. The tile's run had emptied its folder, and
+the top's ended with 28 checks passed and ``levels`` failed alone::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail neuron_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+and its power counted no tile (44.46 mW against 62.04 mW below, eight
+times the tile's 2.198 mW less). ``make signoff-top`` on the same GDS after
+the tile's run had ended in SIGNOFF PASS ended in **SIGNOFF PASS** with 29
+checks passed:
+
+=====================================  ===========================================
+Figure                                 P15 (P14)
+=====================================  ===========================================
+Setup at SS / TT / FF, func            +53.4 / +198.2 / +270.8 ps (+7.7 / +199.5 / +281.4 ps)
+Setup at SS, shift                     +50.1 ps
+Hold at SS / TT / FF, func             +16.3 / +25.2 / +12.5 ps
+Hold at SS / TT / FF, shift            +16.3 / +19.9 / +12.5 ps
+Worst slew, all corners                309.9 ps at ``u_tile6/rec_in_data[39]`` (limit 320 ps)
+Clock slew at TT                       54.6 ps (limit 60 ps)
+Port skew at SS, clk / axi_clk         47.0 / 34.4 ps (limits 62.5 / 125 ps)
+IR drop, VDD / VSS                     1.22% (8.56 mV) / 0.85% (limit 2%)
+Power at TT on the workload            62.04 mW, tiles' own runs included (62.04 mW)
+=====================================  ===========================================
+
+Commit ``7234c21``'s ``signoff.mk`` runs the top's sign-off after the
+tile's. Its figures are in ``runs/signoff.csv``.
+
+``make flat-timing`` on the sign-off runs' netlists and extractions of P15
+and T9 (OpenSTA, each tile through its own gates):
+
+=========  =====================  ===================
+Mode       Setup at SS            Hold at FF
+=========  =====================  ===================
+func       +14.0 ps, 0 misses     +12.5 ps, 0 misses
+shift      +50.1 ps, 0 misses     +12.5 ps, 0 misses
+=========  =====================  ===================
+
+against -1.2 ps of setup at SS on the first ECO database (section 3.2) and
+P14's -1.6 ps.
+
+The top's Vt ECO on P15 (run V9, ``make top-vt``) swapped 4,981 cells and
+kept the port paths: 2,132 SLVT (5.1%) and 35,565 RVT (84.9%) before,
+513 SLVT (1.2%) and 40,307 RVT (96.2%) after, of 41,901 standard cells
+(fill, decap and taps left out), with +20.2 ps of setup at SS in the ECO's
+own timing. Its sign-off, the own checks, the hand-off and the release
+runs had not ended when this record was written.

@@ -76,8 +76,14 @@ T9     c2dca42    tile    GDS, ECO, views,    +13.9 ps   0             +9.6 ps  
                           signoff PASS                                                            ECO routed whole
 V8     c2dca42    tile    Vt ECO on T9,       +15.2 ps   0             +9.6 ps   -         0      4.5% SLVT, 86.9% RVT     ``release.rst``
                           signoff PASS
-P15    c2dca42    top     detailed route;     +18.3 ps   0             -128.5    0         0      53.4% after the route;   ``release.rst``
-                          ECO not ended                                ps                         hold before the ECO
+P15    c2dca42    top     detailed route      +18.3 ps   0             -128.5    0         0      53.4% after the route;   ``release.rst``
+                                                                       ps                         hold before the ECO
+P15a   c2dca42    top     ECO, GDS,           +25.3 ps   0             -23.6 ps  0         0      shift hold on 15 AXI     ``release.rst``
+                          signoff FAIL                                                            ports; flat -1.2 ps
+P15    bbaad05    top     ECO, GDS,           +53.4 ps   0             +12.5 ps  0         0      41,901 cells, 53.5%;     ``release.rst``
+                          signoff PASS                                                            flat +14.0 / +12.5 ps
+V9     bbaad05    top     Vt ECO on P15;      +20.2 ps   0             +12.5 ps  -         -      1.2% SLVT, 96.2% RVT;    ``release.rst``
+                          signoff not ended                                                       4,981 swaps
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

@@ -4,19 +4,19 @@ neuron_engine,bench_latency_cycles,38
 neuron_engine,bench_power_end_ns,38989.7
 neuron_engine,bench_power_start_ns,23782.2
 neuron_engine,bench_step_overhead_cycles,37
-neuron_engine,cell_area_um2,5104.37
+neuron_engine,cell_area_um2,5440.12
 neuron_engine,core_area_um2,193499
 neuron_engine,die_area_um2,197424
 neuron_engine,excepted_endpoints,5764
 neuron_engine,exceptions,8
-neuron_engine,hold_slack_ns,0.014855
+neuron_engine,hold_slack_ns,0.012509
 neuron_engine,max_delays_ns,1.25
 neuron_engine,period_ns,1.25
-neuron_engine,power_mw,62.0436
-neuron_engine,setup_slack_ns,0.007662
+neuron_engine,power_mw,62.0421
+neuron_engine,setup_slack_ns,0.050085
 neuron_engine,synth_cells,27355
 neuron_engine,timed_endpoints,23092
-neuron_engine,wire_length_um,608760
+neuron_engine,wire_length_um,616173
 neuron_engine.vt,bench_cycles_per_round,20
 neuron_engine.vt,bench_latency_cycles,38
 neuron_engine.vt,bench_power_end_ns,38989.7

@@ -9,28 +9,26 @@ generator, sit in eight hardened `neuron_tile` partitions. The top,
 sequencer, the spike port and the AXI4-Lite register block. It is built on the
 ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-![The top's layout, run P14, routing layers: eight tiles in two rows of four, the SRAMs on the west side and the spine between the rows](runs/img/neuron_engine_p14_gds.png)
+![The top's layout, run P15, routing layers: eight tiles in two rows of four, the SRAMs on the west side and the spine between the rows](runs/img/neuron_engine_p15_gds.png)
 
 ## Targets and results
 
-Both levels have been signed off as closed designs: `signoff run` gave
-SIGNOFF PASS for the tile (runs T8 and T9), the top (run P14) and the Vt
-ECOs (runs V5, V7 and V8). The release build, `make signoff` from an empty
-build folder on a new machine (`runs/release.rst`), has rebuilt and signed
-off the tile and its Vt ECO (T9 and V8, commit `c2dca42`) and routed the
-top (P15); the top's ECO, its sign-off, its Vt ECO, flat timing and the
-hand-off views of that build had not ended at commit time. Not closed yet:
-flat timing missed setup by 1.6 ps on one path of P14, and the release
-1.0 is not made (see the next section).
-The figures come from the runs named in the last column, whose records and table are in `runs/`:
-run T9 of the tile and its Vt ECO V8 (the release build, commit `c2dca42`,
-figures in `runs/signoff.csv`), run P14 of the top on T8's
-views (route of commit `ac2fc6c`, ECO of commit `172bd01` but for its FF
-session, made on `89cf781`; `runs/closure.rst` section 14; figures from
-its sign-off run of commit `a1348a1`), run
-V7 of the top's Vt ECO (commit `dd88974`, signed off), and, for
-earlier figures, run P8 (sign-off's physical checks of stages of `5152e5f`
-to `22df507`). The RTL is frozen at commit `ed92c62`.
+Both levels are signed off in the release build, `make signoff` from an
+empty build folder in a fresh clone on the machine of 2026-12-23
+(`runs/release.rst`): `signoff run` gave SIGNOFF PASS for the tile (run T9,
+commit `c2dca42`, and again on `bbaad05`), the tile's Vt ECO (V8, on
+`c2dca42` and again on `bbaad05`) and the top (run P15, ECO of commit
+`bbaad05` on the route of `c2dca42`). Flat timing on P15 with T9's gates
+in every tile passes in both modes. The top's Vt ECO on P15 (run V9) was
+built, and its sign-off, the own checks and the hand-off views of that
+build had not ended at commit time, so release 1.0 is not made (see the
+next section).
+The figures come from the runs named in the last column, whose records and
+table are in `runs/`: T9 and V8 (`runs/release.rst` sections 2.2 and 2.3,
+figures in `runs/signoff.csv`), P15 (`runs/release.rst` section 3, figures
+from its sign-off run on `bbaad05` in `runs/signoff.csv`), run V7 of the
+top's Vt ECO on P14 (commit `dd88974`, `runs/vt-eco.rst`), and, for
+earlier figures, runs P8 and T7. The RTL is frozen at commit `ed92c62`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,20 +38,20 @@ to `22df507`). The RTL is frozen at commit `ed92c62`.
 | Tile hold, SS / TT / FF | met | +34.8 / +21.3 / +9.6 ps (signoff; T8 +29.5 / +18.4 / +9.5 ps) | T9 |
 | Tile DRC, LVS, IR, equivalence, gate simulation | clean | passed (signoff); IR 0.147% VDD, 0.135% VSS against 1%; gate simulation 18 of 18 | T9 |
 | Tile Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 4.5% SLVT, 86.9% RVT; leakage at TT 0.0425 mW (goal at most 0.1562 mW); SIGNOFF PASS | V8 |
-| Top setup, SS / TT / FF | met | +7.7 / +199.5 / +281.4 ps functional, +160.7 ps shift at SS (SIGNOFF PASS; P13 -8.7 ps); flat -1.6 ps at SS on one path | P14 |
-| Top hold, SS / TT / FF | met | +23.9 / +18.5 / +14.9 ps, both modes (signoff) | P14 |
-| Top slew and capacitance | within the Liberty limits, tile inputs included | 13 of 13 electrical items passed (signoff) | P14 |
-| Top clock slew at TT | at most 60 ps | 52.1 ps (signoff) | P14 |
-| Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 57.7 ps, 47.8 ps (signoff) | P14 |
-| Top IR drop | at most 2% | 1.24%, 8.7 mV (signoff) | P14 |
-| Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18 | P14 |
-| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps) | V7 |
+| Top setup, SS / TT / FF | met | +53.4 / +198.2 / +270.8 ps functional, +50.1 ps shift at SS (SIGNOFF PASS; P14 +7.7 ps); flat timing +14.0 ps at SS (shift +50.1 ps), hold +12.5 ps at FF in both modes (`make flat-timing` on the sign-off runs of P15 and T9) | P15 |
+| Top hold, SS / TT / FF | met | +16.3 / +19.9 / +12.5 ps, both modes (signoff) | P15 |
+| Top slew and capacitance | within the Liberty limits, tile inputs included | 13 of 13 electrical items passed; worst slew 309.9 ps at `u_tile6/rec_in_data[39]` against 320 ps (signoff) | P15 |
+| Top clock slew at TT | at most 60 ps | 54.6 ps (signoff) | P15 |
+| Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 47.0 ps, 34.4 ps (signoff) | P15 |
+| Top IR drop | at most 2% | 1.22% VDD (8.56 mV), 0.85% VSS (signoff) | P15 |
+| Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18; power 62.04 mW at TT on the workload, the tiles' own runs included | P15 |
+| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps); on P15 (run V9) 1.2% SLVT, 96.2% RVT after 4,981 swaps, its sign-off not ended at commit time | V7 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T9 |
-| Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 6.2% SLVT, 82.8% RVT | P14 |
+| Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 5.1% SLVT, 84.9% RVT | P15 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,978 routed | T9 |
-| Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 37,254 after the ECO | P14 |
+| Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 41,901 in the final database (fill, decap and taps left out) | P15 |
 | Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T9 |
-| Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.3% after the ECO | P14 |
+| Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.5% after the ECO | P15 |
 | Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P8 |
 | Spine registers | in the spine region | 232 of 232 | P8 |
 | Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes (1,640 cycles) | T7 |
@@ -93,66 +91,56 @@ passed, as it had on T6's and T7's (runs V3 and V4). Their figures are in
 `runs/signoff.csv`. T8's timing views carry the cell library's slew limit
 on every input (`flow/view_limits.tcl`), which T7's did not.
 
-The top is signed off on run P14. Runs P10 to P13 (`runs/closure.rst`,
-sections 12 and 13) ended between -89.7 and -8.7 ps of setup at SS, each on
-a cause that the next one took out: hold buffers from a repair with the
-test controls at 1, clones and buffers timed without wires, shift-mode
-buffers at an SRAM's corner, and a slew buffer left on a tile-1 path to the
-result spine. The build folder of those runs was not on the machine of the
-next ones, so both levels were built again from an empty build folder: the
-tile as T8 and the top as P14 on T8's views, which now carry the cell
-library's slew limit on every input (P13 had put up to 1,652.9 ps on the
-tiles' `param_` pins, judged by nothing). P14's ECO needed four changes
-(`runs/closure.rst`, section 14): its first session routes every net again
-from its guides, since routing only its 2,684 touched nets against the kept
-wires stopped three times on pins without access points and stuck at 576
-violations; the later sessions route only their touched nets; a slew miss
-at any input pin gets a buffer halfway along its wire; and the SS session
-sizes setup first and swaps no pins, so that it times every net on its
-extracted wires. P14's first sign-off run passed 28 checks and failed
-`slack` only on its pending row: every one of its 42 timing items passed.
-With the row taken off `signoff/pending` (commit `a1348a1`), `make
-signoff-top SIGNOFF_FLAGS="--record -j 8"` on the same GDS ended in
-**SIGNOFF PASS** with 29 checks passed, with +7.7 ps of setup at SS (a
-tile-1 path to the result spine) and +14.9 ps of hold at FF.
+The top is signed off on run P15, the release build's top
+(`runs/release.rst`, section 3): `signoff run signoff/neuron_engine.toml
+--record` ended in **SIGNOFF PASS** with 29 checks passed, +53.4 ps of
+setup at SS (P14 +7.7 ps) and +12.5 ps of hold at FF, both modes at every
+corner. Its first sign-off (ECO of commit `c2dca42`) missed shift-mode
+hold on 15 AXI write-data ports by up to 23.6 ps: the ECO's sessions read
+the SDC before the extraction, so the SDC's `at_mean_arrival` picked
+another reference register for the ports than sign-off does, and the
+shift plan saw no miss. Commit `07679f0` reads the parasitics first, as
+sign-off does. Flat timing on that first database read -1.2 ps at SS into
+`u_tile5/rec_data_q[50]`, where the tile's view read +66.8 ps, since the
+view's scalar port constraints ignore the 232.8 ps of slew at the tile's
+pin; commit `bbaad05` buffers such tile inputs on paths near their limit.
+Flat timing on the signed-off P15 with T9 in every tile then passed:
++14.0 ps of setup at SS and +12.5 ps of hold at FF in the functional
+mode, +50.1 and +12.5 ps in shift mode. The top's first sign-off of
+`bbaad05` failed its `levels` check alone, since it ran beside the tile's
+sign-off, which had emptied its folder; run again after it, it passed, and
+`make signoff` now runs the top's sign-off after the tile's (`signoff.mk`).
+Runs P10 to P14 and their causes are in `runs/closure.rst`.
 On this machine (15 cores at 2.0 GHz) the tile's chain from synthesis to
-views takes about 70 minutes, the top's to its route about 45, its ECO
-about an hour, and a sign-off run of the top 40 minutes.
+views takes about 85 minutes, the top's to its route about 45, its ECO
+50 to 170 minutes (section 3.3 of `runs/release.rst`), and a sign-off run
+of the top 25 minutes.
+
 Open (the misses with their figures in `signoff/pending`):
 
-- Top margins: setup at SS is +7.7 ps against the ECO's 25 ps aim, on a
-  path whose placement BUFx2 (`place6844`) the SS session left in place
-  (`runs/closure.rst`, section 14); hold at FF is +14.9 ps.
-- Top gate simulation: sign-off's gate simulation of the top passed 18 of
-  18 runs on P8 once the bench held assertions off until the first core
-  reset was released (`runs/closure.rst`, section 6), and 18 of 18 on
-  P10's final database (the sign-off run kept as a diagnostic) and on P14's. The weakness stays that a lane's schedule assertion
-  is live from a random start until reset, in the RTL, and only the bench
-  holds it off. A flag in the lane that holds the check off until the reset
-  has acted was tried on commit `c71cc1b` and not kept: the tile's
-  synthesis then gave another netlist (53,999 cells against 54,425, and
-  54,247 with the flag and the check left out of synthesis by a define),
-  since any change of the lane's source reorders the mapping, so the fix
-  needs both levels built and signed off again from synthesis.
-- Flat timing on P14 with T8 (`make flat-timing`, both modes): setup at SS
-  -1.6 ps on the same tile-1 path in the functional mode (+7.7 ps through
-  the tile's view), hold at FF +14.4 ps; the shift mode passes (+160.7 and
-  +14.8 ps).
+- The release build's remaining steps: the sign-off of the top's Vt ECO
+  on P15 (run V9, built: 1.2% SLVT, 96.2% RVT), the own checks, the
+  hand-off views and their integrator check, `signoff run --release` on
+  each configuration and the tag `v1.0`. The integration notes and
+  `runs/power.rst` still give the figures of runs P7, T5 and P8.
+- The ECO's SS session on P15 stuck at 38 M2 shorts for three clean-up
+  rounds (about 100 minutes) that the check session, a new session, routed
+  clean at once; a fall-back to a new session is not made yet.
+- The tile's stages and the top's stages before the ECO still read the
+  SDC before their parasitics, so their port budgets are timed against a
+  reference register chosen without wires; the tile signed off on them and
+  the top's ECO times its ports again, but this is not changed yet.
+- Top gate simulation: the bench holds a lane's schedule assertion off
+  until the first core reset is released (`runs/closure.rst`, section 6);
+  the assertion is live from a random start until reset in the RTL. A flag
+  in the lane was tried on commit `c71cc1b` and not kept, since any change
+  of the lane's source gives another tile netlist and needs both levels
+  built and signed off again.
 - The nine bench runs take 42 to 78 s against the 40 s that `signoff`
   advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
   exhaustive exp/log check and one changes results only at record spacings
   that the schedule never allows (`runs/mutants.rst`).
-- The release build (`make signoff` from an empty build folder, commit
-  `c2dca42`) had signed off the tile and its Vt ECO and routed the top
-  when it was stopped; the top's ECO (with the move of cells back onto
-  their setup paths, `flow/top/move_plan.tcl`, not yet run to its end), the
-  top's sign-off, its Vt ECO, flat timing, the own checks and the hand-off
-  views (`make handoff`) of that build, and release 1.0, are still to come.
-  The integration notes and `runs/power.rst` still give the figures of
-  runs P7, T5 and P8. (The top's Vt ECO is closed by run V7; run V6, which
-  swapped the top's port paths, missed setup at SS by 2.8 ps in sign-off,
-  `runs/vt-eco.rst` sections 7 and 8.)
 
 ## RTL freeze and outlines
 
