@@ -285,12 +285,12 @@ change. Stage by stage:
 =================  ==========  =========================================================  ==============================
 Session            Time        Edits                                                      Result on its extraction
 =================  ==========  =========================================================  ==============================
-FF                 1,693 s     1,526 cells (hold, clock leaves, one move); 40,021 nets     setup +268.2 ps at FF,
+FF                 1,693 s     1,526 cells (hold, clock leaves, one move); 40,021 nets    setup +268.2 ps at FF,
                                routed whole: 1,621 to 0 violations                        0 violations
-shift plan         46 s        23, 18 and 313 port endpoints under 15 ps at SS, TT, FF    -
+shift plan         46 s        23, 18 and 313 port endpoints under 15 ps at SS, TT, FF    a plan, no edit
                                (first database: 1, 1 and 209)
-SS                 7,785 s     442 cells: 423 BUFx2 before 325 shift-mode pins, 16       setup +53.4 ps at SS
-                               slew buffers, 2 tile-input buffers (u_tile5 and            (first database +25.3 ps),
+SS                 7,785 s     442 cells: 423 BUFx2 before 325 shift-mode pins,           setup +53.4 ps at SS
+                               16 slew buffers, 2 tile-input buffers (u_tile5 and         (first database +25.3 ps),
                                u_tile7 ``rec_in_data[50]``, 237.2 and 89.5 ps of slew)    38 violations left
 check              1,292 s     1 BUFx2 (shift plan at 8 ps); 72 nets of the 38            hold +13.6 ps at FF,
                                violations cleared: 140, 9, 2, 0 violations                0 violations
@@ -361,5 +361,9 @@ The top's Vt ECO on P15 (run V9, ``make top-vt``) swapped 4,981 cells and
 kept the port paths: 2,132 SLVT (5.1%) and 35,565 RVT (84.9%) before,
 513 SLVT (1.2%) and 40,307 RVT (96.2%) after, of 41,901 standard cells
 (fill, decap and taps left out), with +20.2 ps of setup at SS in the ECO's
-own timing. Its sign-off, the own checks, the hand-off and the release
-runs had not ended when this record was written.
+own timing. ``signoff run signoff/neuron_engine.vt.toml --record`` ended
+in **SIGNOFF PASS** with 31 checks passed: setup +20.2 ps at SS in the
+functional mode and +50.1 ps in shift mode, hold +12.5 ps at FF, leakage
+at TT 1.0476 mW against the goal of at most 1.073 mW. The own checks, the
+hand-off and the release runs had not ended when this record was
+written.

@@ -82,8 +82,8 @@ P15a   c2dca42    top     ECO, GDS,           +25.3 ps   0             -23.6 ps 
                           signoff FAIL                                                            ports; flat -1.2 ps
 P15    bbaad05    top     ECO, GDS,           +53.4 ps   0             +12.5 ps  0         0      41,901 cells, 53.5%;     ``release.rst``
                           signoff PASS                                                            flat +14.0 / +12.5 ps
-V9     bbaad05    top     Vt ECO on P15;      +20.2 ps   0             +12.5 ps  -         -      1.2% SLVT, 96.2% RVT;    ``release.rst``
-                          signoff not ended                                                       4,981 swaps
+V9     bbaad05    top     Vt ECO on P15,      +20.2 ps   0             +12.5 ps  -         -      1.2% SLVT, 96.2% RVT;    ``release.rst``
+                          signoff PASS                                                            4,981 swaps
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

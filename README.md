@@ -19,10 +19,10 @@ empty build folder in a fresh clone on the machine of 2026-12-23
 commit `c2dca42`, and again on `bbaad05`), the tile's Vt ECO (V8, on
 `c2dca42` and again on `bbaad05`) and the top (run P15, ECO of commit
 `bbaad05` on the route of `c2dca42`). Flat timing on P15 with T9's gates
-in every tile passes in both modes. The top's Vt ECO on P15 (run V9) was
-built, and its sign-off, the own checks and the hand-off views of that
-build had not ended at commit time, so release 1.0 is not made (see the
-next section).
+in every tile passes in both modes. The top's Vt ECO on P15 (run V9) signed
+off too (SIGNOFF PASS, 31 checks); the own checks and the hand-off views
+of that build had not ended at commit time, so release 1.0 is not made
+(see the next section).
 The figures come from the runs named in the last column, whose records and
 table are in `runs/`: T9 and V8 (`runs/release.rst` sections 2.2 and 2.3,
 figures in `runs/signoff.csv`), P15 (`runs/release.rst` section 3, figures
@@ -45,7 +45,7 @@ earlier figures, runs P8 and T7. The RTL is frozen at commit `ed92c62`.
 | Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 47.0 ps, 34.4 ps (signoff) | P15 |
 | Top IR drop | at most 2% | 1.22% VDD (8.56 mV), 0.85% VSS (signoff) | P15 |
 | Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18; power 62.04 mW at TT on the workload, the tiles' own runs included | P15 |
-| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps); on P15 (run V9) 1.2% SLVT, 96.2% RVT after 4,981 swaps, its sign-off not ended at commit time | V7 |
+| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps); on P15 (run V9): 1.2% SLVT, 96.2% RVT after 4,981 swaps, setup +20.2 ps at SS, hold +12.5 ps at FF, leakage at TT 1.0476 mW, SIGNOFF PASS (31 checks) | V7, V9 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T9 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 5.1% SLVT, 84.9% RVT | P15 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,978 routed | T9 |
@@ -118,8 +118,7 @@ of the top 25 minutes.
 
 Open (the misses with their figures in `signoff/pending`):
 
-- The release build's remaining steps: the sign-off of the top's Vt ECO
-  on P15 (run V9, built: 1.2% SLVT, 96.2% RVT), the own checks, the
+- The release build's remaining steps: the own checks, the
   hand-off views and their integrator check, `signoff run --release` on
   each configuration and the tag `v1.0`. The integration notes and
   `runs/power.rst` still give the figures of runs P7, T5 and P8.
