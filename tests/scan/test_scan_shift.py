@@ -235,7 +235,11 @@ def test_top_netlist_broken_chains_fail():
     assert code == 1
     assert sorted(lines) == list(range(16))
     assert sorted(chain for chain, (state, _) in lines.items() if state == "PASS") == [0, 8, 10, 12, 14]
-    assert "output is scan_in[4] after" in lines[2][1] and "output is scan_in[2] after" in lines[4][1]
+    # Each crossed chain carries the other's stream; its polarity is the
+    # inversion count of the two spliced halves, which the layout's scan
+    # buffers and inverters set, so either polarity is the crossing.
+    assert re.search(r"output is scan_in\[4\] (inverted )?after", lines[2][1])
+    assert re.search(r"output is scan_in\[2\] (inverted )?after", lines[4][1])
     assert "no input stream found" in lines[6][1]
     assert all("no input stream found" in lines[chain][1] for chain in range(1, 16, 2))
     paths = re.findall(r"^path (top|tile)\s+(\d+)\s+(PASS|FAIL)", output, re.MULTILINE)
