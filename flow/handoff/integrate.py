@@ -283,16 +283,24 @@ def read_slacks(file):
 def signoff_outputs(corner):
     # Output ports are endpoints in the sign-off's own list, so its figures
     # can stand beside the derived ones where both come from one database.
-    folder = os.path.join(args.signoff, args.design)
-    report = os.path.join(folder, "report.json")
-    facts = os.path.join(folder, "timing", args.mode, corner, "sta.tsv")
-    if not (os.path.isfile(report) and os.path.isfile(facts)):
-        return None, f"no sign-off run in {folder}"
+    # The views come from the Vt ECO's database, which the ECO's own
+    # configuration (LEVEL.vt) signs off. The ECO's run also lists the closed
+    # database as its frozen start, so the level's own run is tried first.
     with open(path("MANIFEST.json")) as handle:
         source = json.load(handle)["database"]["sha256"]
-    with open(report) as handle:
-        if source not in json.load(handle).get("inputs", {}).values():
-            return None, f"the sign-off run in {folder} judged another database"
+    reasons = []
+    for folder in (os.path.join(args.signoff, args.design), os.path.join(args.signoff, args.design + ".vt")):
+        report = os.path.join(folder, "report.json")
+        facts = os.path.join(folder, "timing", args.mode, corner, "sta.tsv")
+        if not (os.path.isfile(report) and os.path.isfile(facts)):
+            reasons.append(f"no sign-off run in {folder}")
+            continue
+        with open(report) as handle:
+            if source in json.load(handle).get("inputs", {}).values():
+                break
+        reasons.append(f"the sign-off run in {folder} judged another database")
+    else:
+        return None, "; ".join(reasons)
     slacks = {}
     with open(facts) as handle:
         for line in handle:
