@@ -45,17 +45,29 @@ def git(*words):
 # ----------------------------------------------------------------------------
 
 commit = os.environ.get("HANDOFF_COMMIT") or git("rev-parse", "HEAD")
-tree = os.environ.get("HANDOFF_TREE") or ("dirty" if git("status", "--porcelain", "--untracked-files=no") else "clean")
+status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                        capture_output=True, text=True, check=True).stdout
+changed = [line[3:] for line in status.splitlines()]
+tree = os.environ.get("HANDOFF_TREE") or ("dirty" if changed else "clean")
 database = source(args.database)
 
-# The sign-off run counts only where it judged this very database
+# The sign-off run counts only where it judged this very database. The views
+# come from the Vt ECO's database, which the ECO's own configuration
+# (LEVEL.vt) signs off; that run also lists the closed database as its
+# frozen start, so the level's own run is tried first.
 signoff = None
-report = os.path.join(args.signoff, args.design, "report.json")
-if os.path.isfile(report):
+for name in (args.design, args.design + ".vt"):
+    report = os.path.join(args.signoff, name, "report.json")
+    if not os.path.isfile(report):
+        continue
     with open(report) as handle:
         judged = json.load(handle)
-    signoff = {"report": report, "verdict": judged.get("verdict"),
-               "same_database": database["sha256"] in judged.get("inputs", {}).values()}
+    found = {"report": report, "verdict": judged.get("verdict"),
+             "same_database": database["sha256"] in judged.get("inputs", {}).values()}
+    if signoff is None or found["same_database"]:
+        signoff = found
+    if found["same_database"]:
+        break
 
 # ----------------------------------------------------------------------------
 # Files
@@ -105,6 +117,7 @@ manifest = {
     "made": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ"),
     "commit": commit,
     "tree": tree,
+    "changed": changed,
     "database": database,
     "signoff": signoff,
     "files": files,
