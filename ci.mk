@@ -26,7 +26,8 @@ ci-tile-bench:
 ci-explog:
 	python3 tests/explog/run_explog_check.py --build $(CI_OUT)/explog
 
-# Pin table generator of the integration notes
+# Pin table generator of the integration notes, and every document and
+# record parsed by docutils with warnings as errors
 ci-doc:
 	python3 -m pytest -q -p no:cacheprovider tests/doc
 

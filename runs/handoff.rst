@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   handoff.rst : hand-off views of runs T5 and P7
+   handoff.rst : hand-off views of runs T5 and P7 (H1), V8 and V9 (H2)
    ============================================================================
 
 ======================================
@@ -146,18 +146,14 @@ FF Liberty in place of SS              FAIL, 465 of 470 checks outside, up to +3
 The steps took the times of the following table (seconds, from the stamp
 logs).
 
-=====================  =====  =====
-Step                   Tile   Top
-=====================  =====  =====
-export (LEF, netlist,  39.2   49.7
-SPEF)
-Vt mix                 2.8    5.8
-view SS, TT, FF        70.6,  62.7,
-                       71.6,  61.9,
-                       83.5   63.7
-flat slacks SS, FF     110.3, 91.5,
-                       96.9   92.2
-=====================  =====  =====
+===========================  ===================  ===================
+Step                         Tile                 Top
+===========================  ===================  ===================
+export (LEF, netlist, SPEF)  39.2                 49.7
+Vt mix                       2.8                  5.8
+view SS, TT, FF              70.6, 71.6, 83.5     62.7, 61.9, 63.7
+flat slacks SS, FF           110.3, 96.9          91.5, 92.2
+===========================  ===================  ===================
 
 ``make handoff`` took 15 min 19 s from an empty folder and
 ``make handoff-check`` 1 min 27 s, of which the test took 49 s.
@@ -171,3 +167,50 @@ The Liberty gives the supply pins ``VDD`` and ``VSS`` as plain inputs, as
 ``/opt/signoff/sdc.tcl``, which is not in the folder. The SRAMs have a
 typical view only, so the top's SS and FF views time them at typical. No
 sign-off run has read the hand-off views.
+
+
+6 Run H2: the release build's views
+===================================
+
+``make signoff`` of the release build wrote the views of both levels from
+the Vt ECO databases, ``build/neuron_tile/vt/7_vt.odb`` (run V8, sha256
+``b77c55b6...``) and ``build/neuron_engine/vt/7_vt.odb`` (run V9,
+``5fb1ded3...``), into ``build/handoff``. The views were written on
+``bbaad05``; the run on ``f1fb1f0`` found every view's stamp up to date and
+wrote the manifests again, since ``flow/handoff/manifest.py`` had changed.
+Each manifest names commit ``f1fb1f0`` with a clean tree and the sign-off
+run that judged its database, ``build/signoff/neuron_tile.vt`` and
+``build/signoff/neuron_engine.vt``, both PASS on the same database. Each
+folder holds the 19 files of section 1 (336 MB for the tile, 366 MB for
+the top). The Vt-mix reports give 4.5% SLVT and 86.9% RVT for the tile and
+1.2% SLVT and 96.2% RVT for the top.
+
+Before ``f1fb1f0`` the manifest named the closed level's sign-off run with
+``same_database`` false, and the integrator check compared nothing with
+the signed-off figures ("the sign-off run in build/signoff/neuron_engine
+judged another database"). Both now try the level's own run first and then
+its Vt ECO's (``LEVEL.vt``). ``make handoff-check`` on that build gave the
+results of the following table (slacks in ps).
+
+=====  ======  ======  ==========  ===============  =======================  ======================
+Level  Corner  Checks  Largest     Against signed   Worst setup: wrapper,    Worst hold: wrapper,
+                       difference  off              no derates, signed off   no derates, signed off
+=====  ======  ======  ==========  ===============  =======================  ======================
+tile   SS      350     +28.98      -3.71 to 69.68   270.51, 286.17, 271.23   77.40, 74.29, 34.78
+tile   FF      350     +12.14      -1.70 to 29.58   428.51, 435.78, 428.32   32.08, 29.89, 9.56
+top    SS      470     -43.57      -31.23 to        164.27, 147.29, 70.19    85.23, 72.47, 48.23
+                                   103.28
+top    FF      470     -19.64      -13.81 to 58.96  348.13, 339.33, 293.55   35.22, 26.40, 21.19
+=====  ======  ======  ==========  ===============  =======================  ======================
+
+Both levels passed: every port within the 50 ps tolerance of the level
+timed without derates, and 0 of 178 (tile) and 246 (top) signal pins
+differing between Liberty, LEF and netlist. The derived output slacks
+matched the Vt ECO sign-off's own ``sta.tsv`` within 0.005 ps on 134 tile
+and 180 top checks at SS and FF. The top's largest difference, -43.57 ps at
+SS (H1: 45.25 ps), is within the tolerance; the port that gives it was
+not looked up. The damaged views of
+``tests/handoff`` failed the check as in section 3 (5 tests passed).
+
+What section 5 lists as not done still holds for H2.
+

@@ -191,9 +191,9 @@ limit) are still there. Scan shift paths were not repaired for hold, since
 the functional constraints hold ``scan_en`` at 0. Antennas, IR drop and the
 tile's timing views after the tree were not run.
 
-=======================================
+========================================
 Run T5: tile with scan, routed, with ECO
-=======================================
+========================================
 
 Run T5 carries the tile from synthesis to GDS on commit ``1413682`` and
 its ECO stage on commit ``ed92c62``, with ``make tile-views``. The stages
