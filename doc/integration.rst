@@ -9,17 +9,16 @@ Neuron update engine: integration
 
 ``neuron_engine`` is a hard block of 560.736 x 352.080 um on the ASAP7 PDK,
 built for 800 MHz at SS (0.63 V, 100 C). It holds eight hardened
-``neuron_tile`` partitions, eight SRAM macros and about 35,000 standard cells
-of its own. This document gives what the chip needs to place, clock, reset,
+``neuron_tile`` partitions, eight SRAM macros and 41,901 standard cells of
+its own (run P15; fill, decap and taps left out). This document gives what the chip needs to place, clock, reset,
 test, supply and time it. Ports and registers are defined in the interface
 document (*Neuron update engine: interface*) and the function in the
 specification (*Neuron update engine: specification*). Figures that come
 from a build name their run (P7 to P15 for the top, T5 to T9 for the
-tile, V4 to V8 for the Vt ECOs), whose records are in the run table. The
-tile is signed off (runs T9 and V8, the release build) and so is the top
-(runs P14 and V7); the release build's top, run P15, had not reached its
-sign-off when these notes were last written, and figures of runs P7 and P8
-below wait for its figures (section 10).
+tile, V4 to V9 for the Vt ECOs), whose records are in the run table. The
+release build signs off both levels: the tile in runs T9 and V8 (its Vt
+ECO), the top in runs P15 and V9. The hand-off views come from the Vt ECO
+databases of V8 and V9. Section 10 lists what is open.
 
 
 1 Block
@@ -49,7 +48,8 @@ Nothing of the chip may be routed over the block below the Pad layer.
 --------
 
 The pins below were generated from the abstract (``write_abstract_lef``) of
-run P7's final database. Every signal pin but ``clk`` is 0.024 um wide, the
+run P15's final database (``make doc-pins``); they have kept their places
+since run P7. Every signal pin but ``clk`` is 0.024 um wide, the
 minimum of its layer, and 0.084 um deep at the die edge, on a track of its
 layer. ``clk`` is 0.048 um wide and 0.5 um deep. The north edge holds no
 pin. Row and spike ports enter at the ends of the spine, between the two tile
@@ -80,12 +80,23 @@ Every mode is timed with 40 ps of setup and 10 ps of hold uncertainty and a
 derate of 5% early and late (10% on the SRAMs). The constraints take a
 ``BUFx2_ASAP7_75t_R`` as the driver of ``clk``. The clock enters on M5 at
 x = 348.828 um of the south edge, under the channel between the second and
-third tile columns, and rises to the trunk in the spine. In run P7 the
-block's registers are clocked 646.0 ps after the pin at SS on average
-(515.1 to 794.0 ps), and the AXI registers 642.1 ps. The hand-off gives
-this arrival for each corner (section 9). The chip's registers
-that face the block must be clocked at about that arrival, since every port
-budget counts from it (section 5).
+third tile columns, and rises to the trunk in the spine. In the sign-off
+of run P15, with the ``BUFx2`` driver at the pin, the port registers of
+``clk`` are clocked 625.4 ps after the pin at SS on average, none more than
+47.0 ps from that mean, and those of ``axi_clk`` 607.0 ps (34.4 ps). The
+hand-off's clock files (run V9, an ideal edge at the pin, every register)
+give the arrivals of the following table, in ps.
+
+=======  ==========  =============
+Corner   ``clk``     ``axi_clk``
+=======  ==========  =============
+SS       615.9       597.5
+TT       461.1       439.7
+FF       374.2       350.7
+=======  ==========  =============
+
+The chip's registers that face the block must be clocked at about that
+arrival, since every port budget counts from it (section 5).
 
 2.2 AXI clock and ``axi_phase``
 -------------------------------
@@ -205,15 +216,17 @@ them to flops across the die, so they keep their paths with all but 100 ps
 of the cycle inside the block. ``rst_n`` and ``axi_rst_n`` have no budget
 and are bounded as in section 3.
 
-Before its ECO, run P10 missed hold at FF by up to 16.1 ps in the
-functional mode, on port, scan and SRAM input paths (section 10). These
-misses are counted with the minimum external delay of 0. A sign-off run on
-P10's final database (a diagnostic run, not recorded) read functional hold
-of -6.8 ps at FF and, in the shift mode, -35.2, -23.2 and -13.4 ps at SS,
-TT and FF on the AXI input ports into the register block: in the shift mode
-every clocked port is timed against the core registers' clock, and the
-register block's clock, behind the divider's gate, arrives about 120 ps
-after theirs at SS. The ECO of runs P11 and P12 buffers those port paths.
+The port paths are the last to close at the top. In the shift mode every
+clocked port is timed against the core registers' mean clock arrival, and
+the register block's clock, behind the divider's gate, arrives later than
+theirs, so the AXI inputs' hold is tight there. The first sign-off of run
+P15 missed shift-mode hold by up to 23.6 ps at SS on ``s_axi_wdata``
+ports (15 endpoints; 3 at TT, and 24 row and AXI ports at FF by up to
+1.8 ps), and the top's ECO buffers those paths from the sign-off's own
+list of endpoints (record *Release build from an empty build folder (runs
+T9 and P15)*, section 3.1). Run P15 signs off with +16.3 ps of hold at SS
+and +12.5 ps at FF in both modes, counted with the minimum external delay
+of 0.
 
 
 6 Supply and IR drop
@@ -238,37 +251,44 @@ from its bumps to the block's M9 straps, comes on top of them.
 =========  ==========  ===========================  ===========================
 Level      Share       VDD measured                 VSS measured
 =========  ==========  ===========================  ===========================
-top        2%          0.855% (5.99 mV), run P8     0.884% (6.19 mV), run P8
-tile       1%          0.147% (1.03 mV), run T5     0.135% (0.94 mV), run T5
+top        2%          1.22% (8.56 mV), run P15     0.85% (5.95 mV), run P15
+tile       1%          0.147% (1.03 mV), run T9     0.135% (0.94 mV), run T9
 =========  ==========  ===========================  ===========================
 
 The drops are static, at TT (0.70 V) and the sign-off workload's power. The
-shares of the two levels add. Run P7's VSS drop of 5.7% came from two spine
-rails with no via to any strap, fixed in P8's grid. The tile's figures are
-those of run T5, whose grid T6 keeps.
+shares of the two levels add. The top's worst points lie at the clock pads
+of the SRAMs on the west side, (78.7, 155.3) um for VDD and (20.5,
+238.1) um for VSS, and the tile's at its register clock buffer near
+(59.2, 85.1) um. Run P7's VSS drop of 5.7% came from two spine rails with
+no via to any strap, fixed in P8's grid, which P15 keeps.
 
 
 7 Power
 =======
 
-On the sign-off workload at TT the block draws 61.8 mW (run P7), split as in
-the following table. The run record *Runs T5 and P7: power by group* gives
-the cause of each part.
+On the sign-off workload at TT the block draws 62.04 mW (run P15, with T9
+in every tile), split as in the following table. The run record *Runs
+T5, P7, T9 and P15: power by group* gives the cause of each part.
 
 =============================================  ==========
 Part                                           Power (mW)
 =============================================  ==========
-eight SRAMs, from their Liberty view           18.3
-eight SRAMs, allowance of 3 and 2 mW each      22.0
-eight tiles, 2.098 mW each (run T5)            16.8
-clock tree of the top                          2.6
-registers of the top                           1.3
-logic of the top                               0.8
+eight SRAMs, from their Liberty view           18.34
+eight SRAMs, allowance of 3 and 2 mW each      22.00
+eight tiles, 2.198 mW each (run T9)            17.58
+clock tree of the top                          1.96
+registers of the top                           1.27
+logic of the top                               0.89
 =============================================  ==========
 
-Leakage is 1.08 mW in the top, SRAMs included, and 0.16 mW in each tile.
-The SRAMs' share is an estimate (section 8), and the workload keeps the
-engine busy in only about 15% of its cycles.
+Leakage is 1.07 mW in the top, SRAMs included, and 0.157 mW in each tile.
+After the Vt ECOs, whose databases the hand-off gives, the sign-off reads
+60.69 mW (runs V9 and V8: 2.033 mW a tile, leakage 1.048 mW in the top and
+0.042 mW in each tile). The SRAMs' share is an estimate (section 8), and
+the workload keeps the engine busy in only about 15% of its cycles. The
+SRAMs' clock pins draw in every cycle; gating each SRAM's clock with its
+chip enable would save about 16 mW on this workload, and is not built
+(section 10).
 
 
 8 SRAMs
@@ -335,9 +355,10 @@ analysis, so a shift view of the tile would have no path from ``scan_in``
 or to ``rec_out_data``. The shift mode
 is timed from the netlists and SPEF with its SDC. The kit has one
 extraction rule set, so the three SPEF files of a level hold the same
-parasitics. The closed top of run P14 has 6.2% SLVT and 82.8% RVT, and its
-Vt ECO (run V6) 0.6% and 97.6%; the closed tile of run T8 has 24.9% SLVT
-and 72.8% RVT, and its Vt ECO (run V5) 4.4% and 86.8%.
+parasitics. The closed top of run P15 has 5.1% SLVT and 84.9% RVT of its
+41,901 standard cells, and its Vt ECO (run V9) 1.2% and 96.2%; the closed
+tile of run T9 has 25.0% SLVT and 72.8% RVT of 56,979, and its Vt ECO (run
+V8) 4.5% and 86.9% (fill, decap and taps left out).
 
 The corners are those of the following table.
 
@@ -349,10 +370,16 @@ TT       0.70 V  25 C         power, IR drop, setup and hold
 FF       0.77 V  0 C          setup and hold
 =======  ======  ===========  ===========================================
 
-A Liberty view leaves out the paths inside the block, and in run P14 the
-tile's view read one path 9.3 ps better than a flat run (section 10). The chip's sign-off
-should therefore time the block flat, from the netlists and SPEF of both
-levels.
+A Liberty view leaves out the paths inside the block, and its port
+constraints hold for one input slew only. In run P14 the tile's view read
+one path 9.3 ps better than a flat run, and on the first ECO database of
+run P15 one tile input path read -1.2 ps flat against +66.8 ps through the
+view, behind 232.8 ps of slew at the tile's pin; the top's ECO now buffers
+such inputs. Flat timing of P15 with T9 in every tile (``make
+flat-timing``) passes in both modes: +14.0 ps of setup at SS, on a path
+inside the tiles that the tile's own sign-off reads at +13.9 ps, and
++12.5 ps of hold at FF. The chip's sign-off should still time the block
+flat, from the netlists and SPEF of both levels.
 
 
 10 Open items
@@ -364,11 +391,6 @@ the project's list of open items under it. Each can change a figure above.
 ========================  ========================================================
 Key                       Open item
 ========================  ========================================================
-flat_timing               Run P14 on T8: setup -1.6 ps at SS in the
-                          functional mode on one tile-1 path to the result
-                          spine (+7.7 ps through the tile's view, where
-                          run P14 signs off); hold +14.4 ps at FF; the
-                          shift mode passes.
 bench_seconds             The nine bench runs take 58 to 78 s against the 40 s
                           that the sign-off advises.
 mutant_survivors          Five of the tile's and two of the top's mutants
@@ -376,4 +398,16 @@ mutant_survivors          Five of the tile's and two of the top's mutants
                           exp/log unit can receive, and one changes results only
                           at record spacings that the lane's schedule never
                           allows.
+(no key)                  Power: the fixes of the power record (SRAM clocks
+                          gated by their chip enables, about 16 mW on the
+                          workload; gates on the top's and the lanes'
+                          free-running registers) are not built.
+(no key)                  No shift-mode timing view is written (section 9),
+                          and no view carries the 5% derates.
+(no key)                  The SRAMs have a typical view only (section 8), so
+                          their SS and FF timing, their power and the IR drop
+                          are estimates.
+(no key)                  The top's gate simulation holds a lane's schedule
+                          assertion off until the first core reset is
+                          released; in the RTL it is live from the start.
 ========================  ========================================================

@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   power.rst : power by group of runs T5 and P7
+   power.rst : power by group of runs T5 and P7, and of T9 and P15
    ============================================================================
 
-==================================
-Runs T5 and P7: power by group
-==================================
+==============================================
+Runs T5, P7, T9 and P15: power by group
+==============================================
 
 The power of the final tile (run T5) and the final top (run P7) was split by
 group and by instance class with ``flow/power_groups.tcl``, on the sign-off
@@ -13,7 +13,8 @@ workload (``+test=workload``, 32,149.7 to 47,664.7 ns) at TT, with the
 sign-off's extracted wires (``build/signoff/LEVEL/parasitics/TT.spef``) and
 its activity (``build/signoff/LEVEL/activity/activity.tcl``). The script has
 no make target yet. It ran in OpenROAD on four threads in about a minute a
-level.
+level. Section 6 gives the same split for the release build's tile (run
+T9) and top (run P15), made with ``make power-groups``.
 
 1 Method
 ========
@@ -221,3 +222,53 @@ most of the time, and glitches are not counted (the activity comes from a
 run without cell delays). The SRAMs' power is what their view and the
 allowance state, and the tiles' power is the tile's own run on the same
 workload. No other corner was computed.
+
+
+6 Runs T9 and P15, the release build
+====================================
+
+``make power-groups`` (the same script, on the sign-off runs of T9 and P15
+from ``make signoff`` on ``f1fb1f0``, log of 2026-12-23) split the power of
+the release build's closed levels as in the following tables. Its totals
+equal the sign-off's, 2.1975 mW for the tile and 62.0421 mW for the top.
+
+==================  ======  =============  =============  ==========  ===========
+Tile group          Cells   Dynamic (mW)   Leakage (mW)   Total (mW)  T5 (mW)
+==================  ======  =============  =============  ==========  ===========
+clock tree          794     0.648          0.001          0.649       0.646
+registers           3,024   0.439          0.001          0.440       0.431
+logic               53,161  0.954          0.154          1.108       1.021
+total               56,979  2.041          0.157          2.198       2.098
+==================  ======  =============  =============  ==========  ===========
+
+The tile's logic grew by 522 cells against T5, 1,354 of them hold buffers
+(8 uW) where T5 had 897, and its leakage stayed at 0.157 mW. The clock
+tree and the registers draw as in T5, since the tile's tree and its gating
+did not change.
+
+==================  ======  =============  =============  ==========  ==========  ===========
+Top group           Cells   Dynamic (mW)   Leakage (mW)   Added (mW)  Total (mW)  P7 (mW)
+==================  ======  =============  =============  ==========  ==========  ===========
+clock tree          1,097   1.961          0.002                      1.963       2.593
+registers           4,759   1.270          0.002                      1.272       1.275
+logic               36,045  0.850          0.035                      0.885       0.824
+SRAMs               8       17.311         1.031          22.000      40.342      40.335
+tiles               8                                     17.580      17.580      16.780
+total               49,917  21.392         1.070          39.580      62.042      61.807
+==================  ======  =============  =============  ==========  ==========  ===========
+
+The top's own cells draw 4.120 mW against P7's 4.691 mW: the clock tree
+has 413 fewer cells and draws 0.630 mW less (in P15, 61 ``clkbuf_leaf``
+buffers on the free-running clock draw 0.593 mW of it), while the
+logic holds 9,552 hold buffers (0.040 mW) against 3,036. The tree stage and
+the ECO's clock edits changed between P7 and P15; which change took the
+leaf buffers off was not analysed. The tiles count
+with T9's 2.198 mW each. The SRAMs' clock pins and the allowance still set
+the top's figure, as in section 3.1, and the fixes of section 4 are still
+not built, so the release build draws 62.04 mW where F1 alone would take
+about 16 mW off.
+
+After the Vt ECOs (runs V8 and V9) the sign-off reads 2.033 mW for the
+tile (leakage 0.042 mW) and 60.689 mW for the top, whose tiles count with
+V8's figure (leakage at the top 1.048 mW, SRAMs included).
+

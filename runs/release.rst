@@ -168,7 +168,7 @@ workload (T9 2.198 mW), and the ``frozen`` check found 12,536 cells resized
 and no change of logic, placement, pins, outline, clock tree or wires. (V5,
 the same ECO on T8, gave 4.4% SLVT and 86.8% RVT.)
 
-3 Run P15: the top, as far as this build went
+3 Run P15: the top
 ==============================================
 
 The top's stages up to its route ran in the top branch of ``make signoff``
@@ -364,6 +364,109 @@ kept the port paths: 2,132 SLVT (5.1%) and 35,565 RVT (84.9%) before,
 own timing. ``signoff run signoff/neuron_engine.vt.toml --record`` ended
 in **SIGNOFF PASS** with 31 checks passed: setup +20.2 ps at SS in the
 functional mode and +50.1 ps in shift mode, hold +12.5 ps at FF, leakage
-at TT 1.0476 mW against the goal of at most 1.073 mW. The own checks, the
-hand-off and the release runs had not ended when this record was
-written.
+at TT 1.0476 mW against the goal of at most 1.073 mW. Section 4 gives the
+own checks, the hand-off and the release runs.
+
+
+4 The whole ``make signoff`` and the release runs
+=================================================
+
+4.1 ``make signoff`` on ``f1fb1f0``
+-----------------------------------
+
+The first ``make signoff`` that carried this build to its end, on
+``bbaad05`` and ``7234c21``'s ``signoff.mk``, passed every step but the
+scan shift test of its own checks::
+
+    FAILED tests/scan/test_scan_shift.py::test_top_netlist_broken_chains_fail
+    E  AssertionError: assert ('output is scan_in[4] after' in 'chain  2  FAIL ... (output is scan_in[4] after 1808 cycles)'
+         and 'output is scan_in[2] after' in 'chain  4  FAIL ... (output is scan_in[2] inverted after 1809 cycles)')
+
+The test crosses the top's chains 2 and 4 halfway and expects each to
+carry the other's stream. On P15 the crossed chain 4 has 1,809 inversions,
+so it carries ``scan_in[2]`` inverted; the shift simulation found the
+crossing, and the test had fixed the polarity that the layout's scan
+buffers set. Commit ``a38230b`` accepts either polarity. The hand-off
+check of that run compared nothing with the signed-off figures ("the
+sign-off run in build/signoff/neuron_engine judged another database"),
+since the views come from the Vt ECO databases, which the ``LEVEL.vt``
+runs judge, and the manifest named the closed level's run; commits
+``9f17c8f`` and ``f1fb1f0`` take the run that judged the views' database.
+
+``make signoff`` then ran again in the same clone, from 18:17 to 19:50
+(log of 2026-12-23). It started on ``a38230b``; the clone was moved to
+``9f17c8f`` and then to ``f1fb1f0`` while the tile's sign-off runs went
+on, and the two files that changed are read only by the hand-off steps,
+which ran after the move. Every stage of both levels was found up to date
+by its stamp (the inputs' content had not changed), and the steps gave:
+
+==================  ======  ==================================================
+Step                Result  Figures
+==================  ======  ==================================================
+signoff-tile        pass    SIGNOFF PASS, 27 checks (T9)
+tile-vt             pass    up to date (V8)
+signoff-tile-vt     pass    SIGNOFF PASS, 29 checks
+top-final           pass    up to date (P15)
+signoff-top         pass    SIGNOFF PASS, 29 checks
+top-vt              pass    up to date (V9)
+signoff-top-vt      pass    SIGNOFF PASS, 31 checks
+own-checks          pass    Vt mix and floorplan of both levels, scan shift
+                            of both levels, its broken-chain tests, flat
+                            timing, four-state run
+handoff             pass    manifests written again on ``f1fb1f0``
+handoff-check       pass    both levels at SS and FF, damaged views failing
+==================  ======  ==================================================
+
+The own checks gave:
+
+=====================  =========================================================
+Check                  Result
+=====================  =========================================================
+Vt mix, closed         tile 25.0% SLVT, 72.8% RVT; top 5.1% SLVT, 84.9% RVT
+Vt mix, ECO            tile 4.5% SLVT, 86.9% RVT; top 1.2% SLVT, 96.2% RVT
+Floorplan, tile        10 items passed: 63.5% of the core, 1.299:1
+Floorplan, top         11 items passed: 53.3% of the core, channels 9.94 to
+                       10.37 um, 232 of 232 spine registers in the spine
+Scan shift, tile       2 of 2 chains, 1,640 cycles (Icarus, 46 s)
+Scan shift, top        16 of 16 chains with T9's gate netlist in every tile,
+                       1,937 cycles (Verilator, 153 s)
+Scan shift tests       16 passed, the broken-chain cases among them
+Flat timing            func +14.0 ps at SS, +12.5 ps at FF; shift +50.1 and
+                       +12.5 ps; 0 violations
+Four-state run         3 passed
+=====================  =========================================================
+
+``runs/signoff.csv``, which the four sign-off runs wrote with
+``--record``, came out the same as the committed file.
+
+4.2 ``signoff run --release``
+-----------------------------
+
+On the same build, ``signoff run --release`` ran on each configuration
+(``--out build/signoff-release/NAME``, the tile's runs with ``-j 6``, the
+top's with ``-j 8``, a tile run beside a top run) and gave:
+
+===================  ============  =====================================================
+Configuration        Verdict       Checks
+===================  ============  =====================================================
+neuron_tile          SIGNOFF PASS  28 passed; N/A: frozen, macros, antenna, rebuilt,
+                                   levels, faults
+neuron_engine        SIGNOFF PASS  30 passed; N/A: frozen, antenna, rebuilt, faults
+neuron_tile.vt       SIGNOFF PASS  30 passed; N/A: macros, antenna, rebuilt, levels
+neuron_engine.vt     SIGNOFF PASS  32 passed; N/A: antenna, rebuilt
+===================  ============  =====================================================
+
+With ``--release`` the ``record`` check runs and compares the run's
+figures with ``runs/signoff.csv``: 19 of 19 items passed for each tile
+configuration and 20 of 20 for each top configuration. The runs took
+from 19:52 to 21:07 in all. The pending list holds two rows of the project's own keys
+(``bench_seconds``, ``mutant_survivors``), under which no check of
+``signoff`` fails.
+
+The tag ``v1.0`` names the commit that adds this section. Its flow, RTL,
+constraints, sign-off configurations and tests equal those of
+``f1fb1f0``; it adds records and documents only (``git diff f1fb1f0 v1.0``
+touches ``README.md``, ``doc/`` and ``runs/``, and the docs test of
+``tests/doc`` with ``.ci/run``'s install of docutils and a comment in
+``ci.mk``, none of which the build or ``make signoff`` reads).
+

@@ -84,6 +84,10 @@ P15    bbaad05    top     ECO, GDS,           +53.4 ps   0             +12.5 ps 
                           signoff PASS                                                            flat +14.0 / +12.5 ps
 V9     bbaad05    top     Vt ECO on P15,      +20.2 ps   0             +12.5 ps  -         -      1.2% SLVT, 96.2% RVT;    ``release.rst``
                           signoff PASS                                                            4,981 swaps
+R1     f1fb1f0    both    make signoff and    +53.4 ps   0             +12.5 ps  0         0      every step passes;       ``release.rst``
+                          signoff --release,                                                      views H2 in
+                          PASS at every                                                           ``handoff.rst``
+                          level
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

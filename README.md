@@ -13,22 +13,25 @@ ASAP7 PDK for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ## Targets and results
 
-Both levels are signed off in the release build, `make signoff` from an
-empty build folder in a fresh clone on the machine of 2026-12-23
-(`runs/release.rst`): `signoff run` gave SIGNOFF PASS for the tile (run T9,
-commit `c2dca42`, and again on `bbaad05`), the tile's Vt ECO (V8, on
-`c2dca42` and again on `bbaad05`) and the top (run P15, ECO of commit
-`bbaad05` on the route of `c2dca42`). Flat timing on P15 with T9's gates
-in every tile passes in both modes. The top's Vt ECO on P15 (run V9) signed
-off too (SIGNOFF PASS, 31 checks); the own checks and the hand-off views
-of that build had not ended at commit time, so release 1.0 is not made
-(see the next section).
+Release 1.0 is signed off at every level. `make signoff` on commit
+`f1fb1f0`, in a clone whose build folder had started empty and kept the
+release build's stages (each redone only when its inputs' content
+changes), passed every step: `signoff run` gave SIGNOFF PASS for the tile
+(run T9), the tile's Vt ECO (V8), the top (P15) and the top's Vt ECO (V9),
+and every own check, the hand-off views (run H2) and their integrator
+check passed. `signoff run --release` then gave SIGNOFF PASS on each of
+the four configurations on the same build (`runs/release.rst`, section 4:
+tile 28, tile Vt ECO 30, top 30 and top Vt ECO 32 checks passed).
+The tag `v1.0` names the commit that adds the release record; its flow,
+RTL, constraints and sign-off configurations equal those of `f1fb1f0`,
+and it adds records, documents and a docs test that neither the build nor
+`make signoff` reads.
 The figures come from the runs named in the last column, whose records and
-table are in `runs/`: T9 and V8 (`runs/release.rst` sections 2.2 and 2.3,
-figures in `runs/signoff.csv`), P15 (`runs/release.rst` section 3, figures
-from its sign-off run on `bbaad05` in `runs/signoff.csv`), run V7 of the
-top's Vt ECO on P14 (commit `dd88974`, `runs/vt-eco.rst`), and, for
-earlier figures, runs P8 and T7. The RTL is frozen at commit `ed92c62`.
+table are in `runs/`: T9 and V8 (`runs/release.rst` sections 2.2 and 2.3),
+P15 and V9 (section 3), the release runs (section 4) and run H2
+(`runs/handoff.rst`, section 6); `runs/signoff.csv` holds the figures that
+`make signoff` on `f1fb1f0` recorded (`--record`), the same as those of
+the first sign-offs of T9, V8, P15 and V9. The RTL is frozen at commit `ed92c62`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,17 +48,18 @@ earlier figures, runs P8 and T7. The RTL is frozen at commit `ed92c62`.
 | Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 47.0 ps, 34.4 ps (signoff) | P15 |
 | Top IR drop | at most 2% | 1.22% VDD (8.56 mV), 0.85% VSS (signoff) | P15 |
 | Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18; power 62.04 mW at TT on the workload, the tiles' own runs included | P15 |
-| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.6% SLVT, 95.5% RVT, port paths kept; leakage at TT 1.0475 mW (goal at most 1.073 mW); SIGNOFF PASS (V6, which swapped port paths, missed setup by 2.8 ps); on P15 (run V9): 1.2% SLVT, 96.2% RVT after 4,981 swaps, setup +20.2 ps at SS, hold +12.5 ps at FF, leakage at TT 1.0476 mW, SIGNOFF PASS (31 checks) | V7, V9 |
+| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.2% SLVT, 96.2% RVT after 4,981 swaps, port paths kept; setup +20.2 ps at SS, hold +12.5 ps at FF; leakage at TT 1.0476 mW (goal at most 1.073 mW); SIGNOFF PASS (31 checks) | V9 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T9 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 5.1% SLVT, 84.9% RVT | P15 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,978 routed | T9 |
 | Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,355 after synthesis, 41,901 in the final database (fill, decap and taps left out) | P15 |
 | Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T9 |
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.5% after the ECO | P15 |
-| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um | P8 |
-| Spine registers | in the spine region | 232 of 232 | P8 |
-| Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes (1,640 cycles) | T7 |
-| Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with the tiles' own gates; shift passes (on P7 and T5) | P7 |
+| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um (`make own-checks`) | P15 |
+| Spine registers | in the spine region | 232 of 232 (`make own-checks`) | P15 |
+| Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift passes (1,640 cycles, Icarus) | T9 |
+| Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with T9's gate netlist in every tile; shift passes (1,937 cycles, Verilator) | P15 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, Vt mix | 19 files a level from the Vt ECO databases; integrator check passes at SS and FF on both levels | H2 |
 | Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
 | Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T9 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI |
@@ -76,52 +80,45 @@ to GDS with scan stitching, clock trees, routing, fill and ECO stages, the
 Vt ECO stages of both levels, the hand-off views (`make handoff`) with the
 integrator's check, and power by group (`runs/power.rst`).
 
-The tile is signed off on run T9, the release build's tile, and its Vt ECO
-on run V8 (`runs/release.rst`): the tile's ECO now routes every net again
-from its guides, since routing only its touched nets stopped on a pin
-without an access point and the same-session fallback stuck at 501
-violations, which the stage then passed on unnoticed; it now stops on any
-violation left. Before that, on run T8, built from an empty build folder on a
-new machine, `signoff run signoff/neuron_tile.toml --record` ended in
-SIGNOFF PASS with 27 checks passed (both modes at SS, TT and FF, DRC, LVS,
-IR, equivalence, the RTL check, gate simulation, coverage and mutants), as
-it had on T6 and T7, and on T8's Vt ECO (run V5) `signoff run
-signoff/neuron_tile.vt.toml --record` ended in SIGNOFF PASS with 29 checks
-passed, as it had on T6's and T7's (runs V3 and V4). Their figures are in
-`runs/signoff.csv`. T8's timing views carry the cell library's slew limit
-on every input (`flow/view_limits.tcl`), which T7's did not.
+The tile is signed off on run T9, the release build's tile, and its Vt
+ECO on run V8 (`runs/release.rst`, section 2): SIGNOFF PASS with 27 and 29
+checks (both modes at SS, TT and FF, DRC, LVS, IR, equivalence, the RTL
+check, gate simulation, coverage and mutants; the ECO adds the frozen
+check, the Vt-mix fault and the leakage goal). The tile's ECO routes every
+net again from its guides, and stops on any routing violation left.
 
 The top is signed off on run P15, the release build's top
-(`runs/release.rst`, section 3): `signoff run signoff/neuron_engine.toml
---record` ended in **SIGNOFF PASS** with 29 checks passed, +53.4 ps of
-setup at SS (P14 +7.7 ps) and +12.5 ps of hold at FF, both modes at every
-corner. Its first sign-off (ECO of commit `c2dca42`) missed shift-mode
-hold on 15 AXI write-data ports by up to 23.6 ps: the ECO's sessions read
-the SDC before the extraction, so the SDC's `at_mean_arrival` picked
-another reference register for the ports than sign-off does, and the
-shift plan saw no miss. Commit `07679f0` reads the parasitics first, as
-sign-off does. Flat timing on that first database read -1.2 ps at SS into
-`u_tile5/rec_data_q[50]`, where the tile's view read +66.8 ps, since the
-view's scalar port constraints ignore the 232.8 ps of slew at the tile's
-pin; commit `bbaad05` buffers such tile inputs on paths near their limit.
-Flat timing on the signed-off P15 with T9 in every tile then passed:
-+14.0 ps of setup at SS and +12.5 ps of hold at FF in the functional
-mode, +50.1 and +12.5 ps in shift mode. The top's first sign-off of
-`bbaad05` failed its `levels` check alone, since it ran beside the tile's
-sign-off, which had emptied its folder; run again after it, it passed, and
-`make signoff` now runs the top's sign-off after the tile's (`signoff.mk`).
-Runs P10 to P14 and their causes are in `runs/closure.rst`.
+(`runs/release.rst`, section 3), with SIGNOFF PASS and 29 checks: +53.4 ps
+of setup at SS (P14 +7.7 ps) and +12.5 ps of hold at FF, both modes at
+every corner. Its first sign-off (ECO of commit `c2dca42`) missed
+shift-mode hold on 15 AXI write-data ports by up to 23.6 ps, since the
+ECO's sessions read the SDC before the extraction and the SDC's
+`at_mean_arrival` picked another reference register for the ports than
+sign-off does; commit `07679f0` reads the parasitics first. Flat timing on
+that first database read -1.2 ps at SS into `u_tile5/rec_data_q[50]`,
+where the tile's view read +66.8 ps, since the view's scalar port
+constraints ignore the 232.8 ps of slew at the tile's pin; commit
+`bbaad05` buffers such tile inputs. Flat timing on P15 with T9 in every
+tile passes: +14.0 ps of setup at SS and +12.5 ps of hold at FF in the
+functional mode, +50.1 and +12.5 ps in the shift mode. The top's Vt ECO
+(run V9) signs off with 31 checks. Runs P10 to P14 and their causes are in
+`runs/closure.rst`.
+
 On this machine (15 cores at 2.0 GHz) the tile's chain from synthesis to
-views takes about 85 minutes, the top's to its route about 45, its ECO
-50 to 170 minutes (section 3.3 of `runs/release.rst`), and a sign-off run
-of the top 25 minutes.
+views takes about 85 minutes, the top's to its route about 45, its ECO 50
+to 170 minutes (`runs/release.rst`, section 3.3), a sign-off run of the
+top 25 minutes, and `make signoff` on a build whose stages are all up to
+date 93 minutes (every sign-off run, the own checks and the hand-off check
+run again).
 
 Open (the misses with their figures in `signoff/pending`):
 
-- The release build's remaining steps: the own checks, the
-  hand-off views and their integrator check, `signoff run --release` on
-  each configuration and the tag `v1.0`. The integration notes and
-  `runs/power.rst` still give the figures of runs P7, T5 and P8.
+- Power: the block draws 62.04 mW on the sign-off workload (P15), 40.34 mW
+  of it in the SRAMs, whose clock pins draw in every cycle; gating each
+  SRAM's clock with its chip enable would save about 16 mW, and gates on
+  the free-running registers up to about 7 mW more. None of these is built
+  (`runs/power.rst`, section 4), since each changes the frozen RTL and
+  needs both levels closed again.
 - The ECO's SS session on P15 stuck at 38 M2 shorts for three clean-up
   rounds (about 100 minutes) that the check session, a new session, routed
   clean at once; a fall-back to a new session is not made yet.
@@ -135,6 +132,8 @@ Open (the misses with their figures in `signoff/pending`):
   in the lane was tried on commit `c71cc1b` and not kept, since any change
   of the lane's source gives another tile netlist and needs both levels
   built and signed off again.
+- No shift-mode timing view is written and no view carries the derates
+  (`runs/handoff.rst`, section 5); the SRAMs have a typical view only.
 - The nine bench runs take 42 to 78 s against the 40 s that `signoff`
   advises.
 - Five tile and two top mutants survive; six are shown equivalent by the
@@ -163,7 +162,9 @@ four-state Icarus run of both levels after reset (`tests/fourstate`), in
 which no control output may be unknown, and the scan shift simulation of the
 stitched tile with its crossed- and open-chain cases (`tests/scan`), and
 the test of the slew limit that the view writers put on every input of a
-timing view, with its bad-input cases (`tests/views`).
+timing view, with its bad-input cases (`tests/views`), and the pin-table
+generator with a parse of every document and record by docutils, warnings
+as errors (`tests/doc`).
 
 | Command | What it does |
 |---|---|
@@ -186,7 +187,8 @@ The project needs these tools, installed on the machine:
 - `signoff` 1.6d, the sign-off command. Only its SIGNOFF PASS signs a level off.
 - OpenROAD 26Q2 with OpenSTA, Yosys 0.69 with `read_slang`, Verilator 5.046,
   Icarus Verilog 13 and KLayout 0.30.
-- Python 3.11 with NumPy and pytest (`.ci/run` installs pytest).
+- Python 3.11 with NumPy, pytest and docutils (`.ci/run` installs pytest
+  and docutils).
 - The ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
