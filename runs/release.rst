@@ -463,10 +463,9 @@ from 19:52 to 21:07 in all. The pending list holds two rows of the project's own
 (``bench_seconds``, ``mutant_survivors``), under which no check of
 ``signoff`` fails.
 
-The tag ``v1.0`` names the commit that adds this section. Its flow, RTL,
-constraints, sign-off configurations and tests equal those of
-``f1fb1f0``; it adds records and documents only (``git diff f1fb1f0 v1.0``
-touches ``README.md``, ``doc/`` and ``runs/``, and the docs test of
-``tests/doc`` with ``.ci/run``'s install of docutils and a comment in
-``ci.mk``, none of which the build or ``make signoff`` reads).
-
+The tag ``v1.0`` names commit ``35871a1``, which added this section. Its
+flow, RTL, constraints and sign-off configurations equal those of
+``f1fb1f0``: ``git diff f1fb1f0 v1.0`` touches ``README.md``, ``doc/`` and
+``runs/``, and besides them only the docs test of ``tests/doc``,
+``.ci/run``'s install of docutils and a comment in ``ci.mk``, none of which
+the build or ``make signoff`` reads.

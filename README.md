@@ -22,7 +22,7 @@ and every own check, the hand-off views (run H2) and their integrator
 check passed. `signoff run --release` then gave SIGNOFF PASS on each of
 the four configurations on the same build (`runs/release.rst`, section 4:
 tile 28, tile Vt ECO 30, top 30 and top Vt ECO 32 checks passed).
-The tag `v1.0` names the commit that adds the release record; its flow,
+The tag `v1.0` names commit `35871a1`, which added the release record; its flow,
 RTL, constraints and sign-off configurations equal those of `f1fb1f0`,
 and it adds records, documents and a docs test that neither the build nor
 `make signoff` reads.
