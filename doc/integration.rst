@@ -136,18 +136,19 @@ Step  Action
 2     ``rst_n`` and ``axi_rst_n`` are low for at least 12 ``clk`` cycles,
       the shortest reset that the testbench applies
 3     ``rst_n`` and ``axi_rst_n`` are released, in either order
-4     the register block leaves reset, and the first AXI access is
-      accepted in the first ``axi_clk`` cycle after that
+4     the register block leaves reset, and its ready outputs rise at the
+      fifth ``axi_clk`` edge after the release (interface, section 8)
 5     the core leaves reset, clears both current memories (256 cycles) and
       loads zero coefficient sets and the lane seeds into every tile.
-      ``row_ready`` rises and STATUS.CORE_RESET falls when the clear ends,
-      and ticks are taken from then on
+      Ticks are taken from the edge at which STATUS.CORE_RESET falls, and
+      ``row_ready`` rises one edge later (interface, section 8)
 6     the host writes the staging sets and SEED and sends APPLY and
       RESEED. The loads run before the next phase starts
 ====  ===================================================================
 
 A reset of one domain alone leaves the other running (specification,
-section 10.4, and interface, section 8).
+section 10.4, and interface, section 8). Each reset port is held low for at
+least 4 ``clk`` cycles, as interface section 8 requires.
 
 
 4 Modes and test

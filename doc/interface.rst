@@ -137,8 +137,11 @@ still accumulated.
 2.3 Flow control
 ----------------
 
-Beats wait in a FIFO of 512 entries and are accumulated at one beat every two
-cycles. ``row_ready`` can be 0 in any cycle, and the source holds the beat
+Beats wait in a FIFO of 512 entries. Beats, header beats included, are
+accumulated at most one every two cycles. While beats arrive in every cycle,
+a read that meets a write on the same FIFO macro waits one cycle, so the
+rate can fall to one beat every three cycles. ``row_ready`` can be 0 in any
+cycle, and the source holds the beat
 until it is taken. It is 0 while the FIFO is full and while the core is in
 reset or clearing its current memories after a reset.
 
@@ -160,8 +163,8 @@ next-step memory.
 
 Every rising edge of ``clk`` at which ``step_tick`` is 1 is one tick, so a
 level held for k cycles gives k ticks. Ticks are taken only while the core is
-out of reset and its post-reset clear is done. Other ticks are ignored and
-counted nowhere.
+out of reset and its post-reset clear is done (section 8). Other ticks are
+ignored and counted nowhere.
 
 A tick is pending from the edge at which it is sampled until the edge S at
 which its phase starts (specification, section 8). A tick sampled while
@@ -295,7 +298,7 @@ they stand when the RESEED takes effect. Both bits may be set in one write. The 
 run between phases (specification, section 9).
 
 A COMMAND write that sets APPLY or RESEED is held while the core is in reset
-or a load is running. Its write response waits, and it takes effect when the
+(not during its post-reset clear) or a load is running. Its write response waits, and it takes effect when the
 reset and the load have ended. Because its response is outstanding, the block
 accepts no other access meanwhile. While a load is only due, an APPLY takes
 effect at once and the load sends the new values. APPLIED shows the applied
@@ -473,20 +476,26 @@ While both domains are in reset, the divider holds its clock gate open, so
 ``axi_clk`` runs at the core rate and the register block takes its
 synchronous reset. ``axi_phase`` is then 1.
 
+``rst_n`` and ``axi_rst_n`` are each held low for at least 4 ``clk``
+cycles. A shorter pulse is not allowed.
+
 A domain leaves reset on the fourth edge of its own clock after its port is
 released, or the fifth if the release falls within the setup window of the
 synchroniser's first stage. The first access after each reset is then
 handled as follows.
 
 * After a core reset, the core clears both current memories (256 cycles)
-  and loads zero coefficient sets and the lane seeds into every tile.
-  ``row_ready`` rises and STATUS.CORE_RESET falls when the clear ends, and
-  the first beat offered is accepted then. The first tick sampled after the
-  clear is taken, and its phase (step 0) starts once the post-reset load has
+  and loads zero coefficient sets and the lane seeds into every tile. The
+  clear ends at the edge at which STATUS.CORE_RESET falls. A tick sampled at
+  that edge or later is taken, and ``row_ready`` rises one edge later. The
+  first tick taken starts its phase (step 0) once the post-reset load has
   finished. Window accesses answer SLVERR until the core is idle.
-* After an AXI reset, the first access is accepted in the first ``axi_clk``
-  cycle and served with the reset values of section 5.2. An APPLY before the
-  staging sets are written again applies zero sets.
+* After an AXI reset, the AXI outputs are 0 from the third ``axi_clk`` edge
+  after ``axi_rst_n`` falls. The ready outputs rise at the fifth ``axi_clk``
+  edge after its release (the sixth if the release falls within the setup
+  window), so the first access is accepted at the next edge. It is served
+  with the reset values of section 5.2. An APPLY before the staging sets are
+  written again applies zero sets.
 
 
 9 Concurrent requests
@@ -495,7 +504,10 @@ handled as follows.
 Where two requests can meet on one register, memory or resource, the outcome
 is given in the following table. "Within one ``axi_clk`` period" means within
 two ``clk`` cycles of the ``axi_clk`` edge at which the AXI access becomes
-complete. Outside that band the earlier request is served first.
+complete. For a read that becomes complete in the same cycle as a write, and
+is therefore served after it, the band counts from the ``axi_clk`` edge at
+which ``s_axi_bvalid`` rises for that write. Outside that band the earlier
+request is served first.
 
 .. list-table::
    :header-rows: 1

@@ -378,7 +378,7 @@ next becomes the next-step memory.
 --------------------
 
 Rows enter the row FIFO as beats (interface, section 2). The accumulator
-takes one weight beat every two cycles. It reads the target word of the
+takes at most one beat, header or weight, every two cycles. It reads the target word of the
 next-step memory, adds each of the four s3.12 weights shifted left by 3 (to
 s16.15) to its slot with ``sat32``, and writes the word back. Beats are
 accumulated in the order received, so where saturation occurs the result
@@ -459,8 +459,8 @@ of 4, which keeps every write off every read of the same SRAM:
   multiple of 4 and 38 is not, so this never happens.
 * A phase that follows on the 20-cycle grid of the previous phase (section 8)
   continues the same sequence of read edges, so the argument covers the
-  boundary between phases. A phase that starts off the grid starts only after
-  the last write-back of the previous phase.
+  boundary between phases. A phase that starts off the grid starts no earlier
+  than the edge of the previous phase's last write-back.
 * The current-step memory is read at i = 0, 4, 8, 12 and cleared at
   i = 1, 5, 9, 13. The last clear of a phase comes before its last read, and
   therefore before the next swap.
@@ -522,9 +522,9 @@ rows are in interface, sections 2 and 3.
       beats that arrive after the tick,
    b. no parameter or seed load is due or running,
    c. no memory window access is in progress,
-   d. the previous phase's last write-back is done, or S + 3 lies on the
-      previous phase's round grid R0 + 20m, in which case the new phase
-      follows on with no gap.
+   d. the previous phase's last write-back is at S or earlier, or S + 3 lies
+      on the previous phase's round grid R0 + 20m, in which case the new
+      phase follows on with no gap.
 
 4. At S the current memories are swapped and the step number is taken. The
    first read edge is R0 = S + 3. With the engine idle, no row outstanding
@@ -655,7 +655,9 @@ STATUS flags                 cleared                          kept
 Applied sets                 set to 0, loaded into every      kept, not loaded again
                              tile with the lane seeds
 Tile copies of the sets      reloaded as above                kept
-Lane generators              seeded again from SEED           run on
+Lane generators              seeded again from SEED as it     run on
+                             stands when the core leaves
+                             reset
 Staging sets, SEED           kept                             reset
 WIN_ADDR, WIN_DATA           kept                             reset
 Window read buffer           kept                             reset
