@@ -42,6 +42,16 @@ gds  = "build/neuron_tile/6_final.gds"
 lib  = { slow = "build/neuron_tile/views/neuron_tile_SS.lib", typical = "build/neuron_tile/views/neuron_tile_TT.lib", fast = "build/neuron_tile/views/neuron_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# Request order at the register block and the phase start
+[[extra_bench]]
+top      = "order_tb"
+files    = ["tests/order/order_tb.sv"]
+plusargs = ["+test=read_during_write", "+test=read_owed", "+test=apply_held", "+test=reseed_held"]
+
+# ----------------------------------------------------------------------------
 # Port budgets in shift mode
 # ----------------------------------------------------------------------------
 
