@@ -220,9 +220,10 @@ write. The order of the two responses is then free.
 
 ``s_axi_awready`` is 0 from an accepted write address until its write has
 been answered, and ``s_axi_wready`` likewise from accepted write data. All
-three ready outputs are 0 while a response is outstanding. Otherwise they are
-1 while the block is out of reset, so a read can complete while a write waits
-for its other half.
+three ready outputs are 0 from the edge at which an access becomes complete
+until its response has been taken. Otherwise they are 1 while the block is
+out of reset, so a read can complete and be answered while a write waits for
+its other half.
 
 A write to a read-write register keeps the bytes whose ``s_axi_wstrb`` bit
 is 0. A write of 1 to a W1C bit clears it only in a byte whose strobe is 1.

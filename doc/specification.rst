@@ -520,7 +520,8 @@ rows are in interface, sections 2 and 3.
 
    a. every row that belongs to the phase has been accumulated, including
       beats that arrive after the tick,
-   b. no parameter or seed load is due or running,
+   b. no parameter or seed load is due or running, and no APPLY or RESEED
+      is held,
    c. no memory window access is in progress,
    d. the previous phase's last write-back is at S or earlier, or S + 3 lies
       on the previous phase's round grid R0 + 20m, in which case the new

@@ -92,7 +92,7 @@ module axi_regs (
   logic        waiting_next;
   logic        bvalid_next;
   logic        rvalid_next;
-  logic        idle_next;
+  logic        busy_next;
 
   // Decode
   logic        serve_write;
@@ -122,8 +122,11 @@ module axi_regs (
   assign strobe_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}},
                         {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
+  // A read is served while at most one half of a write is held; a write
+  // whose halves are both held, and which became complete no later than the
+  // read, is served first.
   assign serve_write = aw_held && w_held && !waiting && !s_axi_bvalid;
-  assign serve_read  = ar_held && !aw_held && !w_held && !waiting && !s_axi_rvalid;
+  assign serve_read  = ar_held && !(aw_held && w_held) && !waiting && !s_axi_rvalid;
 
   // Writes that need the core. APPLY and RESEED act whatever the strobes,
   // the STATUS flags only where their byte is strobed.
@@ -231,12 +234,16 @@ module axi_regs (
       end
     end
 
-    idle_next = !aw_held_next && !w_held_next && !ar_held_next
-             && !waiting_next && !bvalid_next && !rvalid_next;
+    busy_next = ar_held_next || waiting_next || bvalid_next || rvalid_next;
   end
 
-  // One access at a time. The missing half of a write stays ready, and a
-  // read taken in the same cycle as a write is served after it.
+  // One access at a time, in the order in which the accesses become
+  // complete. Every ready is 0 while a read is held, a core access waits or a
+  // response is owed; the address ready is also 0 once both halves of a
+  // write are held. Otherwise the half of a write that is not held yet and
+  // the read address are ready, so a read completes while a write waits for
+  // its other half. A read taken in the same cycle as the last half of a
+  // write is served after that write.
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       aw_held       <= 1'b0;
@@ -253,9 +260,9 @@ module axi_regs (
       ar_held       <= ar_held_next;
       s_axi_bvalid  <= bvalid_next;
       s_axi_rvalid  <= rvalid_next;
-      s_axi_awready <= !aw_held_next && (w_held_next || idle_next);
-      s_axi_wready  <= !w_held_next && (aw_held_next || idle_next);
-      s_axi_arready <= idle_next;
+      s_axi_awready <= !aw_held_next && !busy_next;
+      s_axi_wready  <= !w_held_next && !busy_next;
+      s_axi_arready <= !(aw_held_next && w_held_next) && !busy_next;
     end
   end
 

@@ -21,6 +21,7 @@ module command_bridge (
   input  logic         load_running,
 
   // Actions
+  output logic         command_held,
   output logic         apply,
   output logic         reseed,
   output logic         clear_overrun,
@@ -69,6 +70,11 @@ module command_bridge (
   // APPLY and RESEED wait while the core is in reset or a load is running
   assign command_done = pending && (command_code == CODE_COMMAND)
                      && core_rst_n && !load_running;
+
+  // An APPLY or RESEED at the bridge, held or taking effect in this cycle,
+  // keeps a phase from starting, as a due load does: it was served before
+  // any tick that came after it.
+  assign command_held = pending && (command_code == CODE_COMMAND);
 
   assign apply           = command_done && command_flags[0];
   assign reseed          = command_done && command_flags[1];

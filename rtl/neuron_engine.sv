@@ -173,6 +173,7 @@ module neuron_engine (
   logic         window_state_write;
   logic         window_current_read;
   logic         window_current_write;
+  logic         command_held;
   logic         apply;
   logic         reseed;
   logic         clear_overrun;
@@ -272,6 +273,7 @@ module neuron_engine (
     .tick_pending     (tick_pending),
     .boundary         (boundary),
     .load_busy        (load_busy),
+    .command_held     (command_held),
     .window_busy      (window_busy),
     .window_accept    (window_accept),
     .queue_count      (queue_count),
@@ -606,6 +608,7 @@ module neuron_engine (
     .window_read_data  (window_read_data),
     .core_idle         (core_idle),
     .load_running      (load_running),
+    .command_held      (command_held),
     .apply             (apply),
     .reseed            (reseed),
     .clear_overrun     (clear_overrun),

@@ -19,6 +19,7 @@ module step_sequencer (
 
   // Other users of the memories and tiles
   input  logic        load_busy,
+  input  logic        command_held,
   input  logic        window_busy,
   input  logic        window_accept,
 
@@ -107,6 +108,7 @@ module step_sequencer (
                     && tick_ready
                     && rows_ready
                     && !load_busy
+                    && !command_held
                     && !window_busy
                     && !window_accept
                     && !phase_active
