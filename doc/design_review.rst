@@ -193,3 +193,48 @@ following table. Bench runs are named by their ``+test=`` argument.
        The beats wait in the row FIFO.
      - ``+test=window`` (a row to the same word right after a commit),
        ``+test=review_cases``
+
+
+3 Defects of the RTL
+====================
+
+The register block and the phase start of the first RTL broke rules of the
+interface in the cases of the following table. They are mended in the top's
+RTL, and the tile is unchanged. Runs of ``order_tb``, the top's second
+bench, are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A read offered while one half of a write was held was not accepted
+       until that write had been answered.
+     - medium
+     - The read address is ready while at most one half of a write is
+       held, and such a read is served at once.
+     - ``+test=read_during_write`` (data first and address first)
+   * - D2
+     - The missing half of a write was accepted while a read's response was
+       owed, and the read, complete first, was served after the write and
+       returned its value. A fetch of WIN_DATA0 returned the record after a
+       later commit's increment.
+     - high
+     - Every ready is 0 from the edge at which an access becomes complete
+       until its response is taken.
+     - ``+test=read_owed`` (SEED_HI with either half late, and a fetch with
+       a commit's data)
+   * - D3
+     - An APPLY or RESEED held by a running load took effect at the edge at
+       which a phase started on a tick that came after it, so the phase ran
+       on the old sets or the old lane states.
+     - high
+     - A held APPLY or RESEED keeps the phase from starting, as a due load
+       does (specification, section 8, step 3b).
+     - ``+test=apply_held``, ``+test=reseed_held`` (ticks 3, 12 and 24 edges
+       after the held command became complete)
