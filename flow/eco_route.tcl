@@ -124,13 +124,23 @@ proc count_violations {report} {
 # violations that stayed after their own nets were routed once more, so
 # later rounds also free the wires of the cells around each violation.
 # Returns the violations left.
-proc eco_clean_up {drc_report} {
+#
+# With handoff at 1, a round that leaves as many violations as it found ends
+# the rounds, and the violations go to the next session, which clears both
+# sides of each before its own route. The top's SS session of P15 stuck at
+# 38 M2 shorts for three rounds (about 100 minutes) that the check session,
+# a new session, routed clean at once.
+proc eco_clean_up {drc_report {handoff 0}} {
   foreach halo {0 2 4} {
     set violations [count_violations $drc_report]
     puts "drc violations before the clean-up round with a ${halo} um halo: $violations"
     if {$violations == 0} break
     puts "nets cleared: [clear_violations $drc_report $halo]"
     detailed_route -output_drc $drc_report -verbose 1
+    if {$handoff && [count_violations $drc_report] >= $violations} {
+      puts "the round left [count_violations $drc_report] violations: they go to the next session"
+      break
+    }
   }
   return [count_violations $drc_report]
 }

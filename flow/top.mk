@@ -196,6 +196,12 @@ define shift_plan
 endef
 shift_plans = $(foreach corner,ss tt ff,$(TOP_REPORT)/$(1)_$(corner).txt)
 
+# The finished ECO's port registers are read at SS on its extraction, and
+# the stage fails if one lies more than 55 ps from its clock's mean, inside
+# sign-off's 62.5 ps: a clean rebuild of release 1.0 reached sign-off with
+# two row FIFO registers 82.5 ps late.
+TOP_PORT_SKEW_CHECK := 55
+
 top-eco: top-route
 	$(STAMP) $(TOP)/5_4_plan_tt.stamp --log $(TOP)/logs/5_4_plan_tt.log \
 	  --inputs $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_TT.lib \
@@ -218,7 +224,7 @@ top-eco: top-route
 	  --outputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef -- \
 	  env $(TOP_STAGE_ENV) CORNER=FF ODB_IN=$(TOP)/5_3_route.odb ODB_OUT=$(TOP)/5_4_eco_ff.odb \
 	  SPEF_IN=$(TOP)/5_3_route.spef SPEF_OUT=$(TOP)/5_4_eco_ff.spef HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=0 \
-	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" MOVE_PLAN=$(TOP_MOVE_PLAN) ROUTE_ALL=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
+	  CLOCK_PLAN="$(TOP_CLOCK_PLAN)" MOVE_PLAN=$(TOP_MOVE_PLAN) ROUTE_ALL=1 CLEANUP_HANDOFF=1 $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ff,5_4_shift_plan,$(TOP_ECO_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_ss.stamp --log $(TOP)/logs/5_4_eco_ss.log \
 	  --inputs $(TOP)/5_4_eco_ff.odb $(TOP)/5_4_eco_ff.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl flow/eco_route.tcl \
@@ -229,7 +235,7 @@ top-eco: top-route
 	  SPEF_IN=$(TOP)/5_4_eco_ff.spef SPEF_OUT=$(TOP)/5_4_eco_ss.spef HOLD_MARGIN=$(TOP_ECO_SS_HOLD_MARGIN) \
 	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SHIFT_PLAN="$(call shift_plans,5_4_shift_plan)" \
 	  TILE_INPUT_SLACK=$(TOP_ECO_TILE_INPUT_SLACK) TILE_INPUT_SLEW=$(TOP_ECO_TILE_INPUT_SLEW) \
-	  SHIFT_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  SHIFT_MARGIN=$(TOP_ECO_HOLD_MARGIN) CLEANUP_HANDOFF=1 \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
 	$(call shift_plan,5_4_eco_ss,5_4_shift_check,$(TOP_ECO_CHECK_HOLD_MARGIN))
 	$(STAMP) $(TOP)/5_4_eco_check.stamp --log $(TOP)/logs/5_4_eco_check.log \
@@ -241,6 +247,11 @@ top-eco: top-route
 	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) SETUP_MARGIN=0 \
 	  SHIFT_PLAN="$(call shift_plans,5_4_shift_check)" SHIFT_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(STAMP) $(TOP)/5_4_skew_check.stamp --log $(TOP)/logs/5_4_skew_check.log \
+	  --inputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_STAGE_TCL) flow/top/clock_plan.tcl \
+	  --outputs $(TOP_REPORT)/5_4_port_skew_ss.txt -- \
+	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco.odb SPEF_IN=$(TOP)/5_4_eco.spef \
+	  CHECK_LIMIT=$(TOP_PORT_SKEW_CHECK) PLAN_OUT=$(TOP_REPORT)/5_4_port_skew_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
 
 top-final: top-eco
 	$(STAMP) $(TOP)/6_1_fill.stamp --log $(TOP)/logs/6_1_fill.log \

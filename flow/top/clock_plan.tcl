@@ -7,7 +7,8 @@
 #
 #   split NET MASTER X Y PIN...   a copy of NET's driver at (X, Y) um, fed
 #                                 like it, takes PIN... off NET
-#   move PIN NET                  the register's clock pin goes to NET
+#   move PIN NET                  the clock pin of a register, leaf
+#                                 driver or clock gate goes to NET
 #   swap INST MASTER              a leaf driver takes a faster flavour
 #   delay NET MASTER              a buffer MASTER below NET's driver takes
 #                                 every pin of NET
@@ -43,6 +44,7 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 45.
 report_worst_slack -max -digits 1
 
 set plan [open $::env(PLAN_OUT) w]
+set over 0
 puts $plan "# clock ECO plan of [file tail $::env(ODB_IN)] at $corner, written by flow/top/clock_plan.tcl"
 
 proc location {term} {
@@ -260,6 +262,19 @@ if {$corner eq "SS"} {
     set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
     puts $plan [format "# %s: %d port registers, mean arrival %.1f ps" $clock [llength $entries] $mean]
 
+    # Check of a finished ECO: every port register within CHECK_LIMIT
+    if {[info exists ::env(CHECK_LIMIT)]} {
+      foreach entry [lsort -real -decreasing -index 1 $entries] {
+        lassign $entry term arrival
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) > $::env(CHECK_LIMIT)} {
+          puts $plan [format "over %s %.1f %+.1f" [[$term getInst] getName] $arrival $offset]
+          incr over
+        }
+      }
+      continue
+    }
+
     # A leaf whose port registers are clocked more than SKEW_LIMIT before
     # the mean gets a buffer of its driver's cell below that driver, which
     # then drives the leaf's wire, so that its registers come one stage
@@ -340,6 +355,28 @@ if {$corner eq "SS"} {
   # below three wire buffers, 62.9 ps after the mean. Each flavour is timed
   # here on the routed wires, the first that brings the leaf's registers
   # within SKEW_LIMIT of the mean is kept, and the mean is taken again.
+  # Latest port register of a leaf against the mean of its clock's port
+  # registers, as timed now
+  proc leaf_offset {clock net} {
+    set entries {}
+    dict for {register port} $::port_registers {
+      set term [[[ord::get_db_block] findInst $register] findITerm CLK]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set pin [sta_pin $term]
+      if {[get_full_name [get_property $pin clocks]] ne $clock} continue
+      lappend entries [list [$term getNet] [get_property $pin arrival_max_rise]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
+    set worst -1e18
+    foreach entry $entries {
+      if {[lindex $entry 0] eq $net} {
+        set worst [expr {max($worst, [lindex $entry 1] - $mean)}]
+      }
+    }
+    return [list $worst $mean]
+  }
+
+  set hoists [dict create]
   dict for {clock names} $late_leaves {
     foreach name [lsort -unique $names] {
       set net [$block findNet $name]
@@ -348,35 +385,68 @@ if {$corner eq "SS"} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {![regexp {^(BUF\S+_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
-        puts $plan "# $name: driver $master has no faster flavour, left"
+        puts $plan "# $name: driver $master has no faster flavour"
+        dict set hoists $name [list $clock [lindex [leaf_offset $clock $net] 0]]
         continue
       }
       set cell [get_cells [get_full_name [get_cells [$inst getName]]]]
       set chosen ""
       foreach faster [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end] {
         replace_cell $cell [get_lib_cells $stem$faster]
-        set entries {}
-        dict for {register port} $port_registers {
-          set term [[$block findInst $register] findITerm CLK]
-          if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-          set pin [sta_pin $term]
-          if {[get_full_name [get_property $pin clocks]] ne $clock} continue
-          lappend entries [list [$term getNet] [get_property $pin arrival_max_rise]]
-        }
-        set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
-        set worst -1e18
-        foreach entry $entries {
-          if {[lindex $entry 0] eq $net} {
-            set worst [expr {max($worst, [lindex $entry 1] - $mean)}]
-          }
-        }
+        lassign [leaf_offset $clock $net] worst mean
         puts $plan [format "# %s: driver as %s%s, its port registers %+.1f ps from the mean %.1f ps" \
           $name $stem $faster $worst $mean]
         set chosen $stem$faster
         if {$worst <= $skew_limit} break
       }
       puts $plan "swap [list [$inst getName]] $chosen"
+      if {$worst > $skew_limit} {
+        dict set hoists $name [list $clock $worst]
+      }
     }
+  }
+
+  # A leaf still late with its fastest driver takes its clock from higher
+  # up the tree: its driver (or the clock gate that drives it) is fed from
+  # the net above the buffer that feeds it now, which saves that buffer's
+  # delay. The saving is read on the routed wires as the buffer's input to
+  # the driver's input, and buffers are skipped until the leaf comes within
+  # SKEW_LIMIT, never past a clock gate or the clock's root.
+  dict for {name entry} $hoists {
+    lassign $entry clock worst
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set clock_term [$inst findITerm CLK]
+    } else {
+      set clock_term [$inst findITerm A]
+    }
+    set feed [$clock_term getNet]
+    set saved 0.0
+    set levels 0
+    while {$worst - $saved > $skew_limit && $levels < 3} {
+      set above [driver_of $feed]
+      if {$above eq ""} break
+      set buffer [$above getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      set upper [[$buffer findITerm A] getNet]
+      if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
+      set saved [expr {[get_property [sta_pin $clock_term] arrival_max_rise] - \
+                       [get_property [sta_pin [$buffer findITerm A]] arrival_max_rise]}]
+      set feed $upper
+      incr levels
+    }
+    if {$levels == 0} {
+      puts $plan [format "# %s: %+.1f ps from the mean with its fastest driver, no buffer above it to skip, left" $name $worst]
+      continue
+    }
+    puts $plan [format "# %s: %+.1f ps from the mean with its fastest driver, %s fed from %s saves about %.1f ps" \
+      $name $worst [[$clock_term getInst] getName] [$feed getName] $saved]
+    puts $plan "move [list [[$clock_term getInst] getName]/[[$clock_term getMTerm] getName]] [list [$feed getName]]"
   }
 }
 close $plan
+if {[info exists ::env(CHECK_LIMIT)] && $over > 0} {
+  error "port skew: $over port registers more than $::env(CHECK_LIMIT) ps from their clock's mean, listed in $::env(PLAN_OUT)"
+}

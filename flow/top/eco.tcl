@@ -251,8 +251,10 @@ if {$changed_cells == 0 && $touched == 0 && $cleared_in == 0 && [llength $::eco_
 set route_all [expr {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)}]
 eco_detailed_route $::env(REPORT_DIR)/${stage}_drc.rpt $::env(REPORT_DIR)/${stage}_route.log $route_all
 
+# A session followed by another (CLEANUP_HANDOFF at 1) hands on the
+# violations that a clean-up round could not reduce.
 set drc_report $::env(REPORT_DIR)/${stage}_drc.rpt
-eco_clean_up $drc_report
+eco_clean_up $drc_report [expr {[info exists ::env(CLEANUP_HANDOFF)] && $::env(CLEANUP_HANDOFF)}]
 
 # Every net that joins two pins or more has wires now
 source $::env(FLOW_DIR)/top/open_nets.tcl
@@ -261,6 +263,9 @@ write_db $::env(ODB_OUT)
 
 set violations [count_violations $drc_report]
 puts "drc violations after the ECO: $violations"
+if {$violations > 0 && !([info exists ::env(CLEANUP_HANDOFF)] && $::env(CLEANUP_HANDOFF))} {
+  error "the last ECO session left $violations routing violations (${stage}_drc.rpt)"
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
