@@ -196,10 +196,20 @@ define shift_plan
 endef
 shift_plans = $(foreach corner,ss tt ff,$(TOP_REPORT)/$(1)_$(corner).txt)
 
-# The finished ECO's port registers are read at SS on its extraction, and
-# the stage fails if one lies more than 55 ps from its clock's mean, inside
-# sign-off's 62.5 ps: a clean rebuild of release 1.0 reached sign-off with
-# two row FIFO registers 82.5 ps late.
+# A last session reads the finished ECO as sign-off does: port registers at
+# SS against the mean of all of their clock's registers (clock_plan.tcl with
+# MEASURE at signoff), register clock pins at TT against the slew limit
+# (slew_plan.tcl). Its FF session makes those clock edits and mends hold
+# to the check session's margin; with nothing to edit it keeps the
+# database. The first plan, on the route, still measures port skew against
+# the port registers' own mean: in P16 it read the row port at +20 ps and
+# sign-off at +58.9 ps, and a clean rebuild of release 1.0 reached sign-off
+# with u_row_fifo.read_pointer 82.5 ps late.
+TOP_LATE_PLAN := $(TOP_REPORT)/5_4_clock_plan_late_ss.txt $(TOP_REPORT)/5_4_slew_plan_tt.txt
+
+# After it, the port registers are read once more with sign-off's measure,
+# and the stage fails if one lies more than 55 ps from its clock's mean,
+# inside sign-off's 62.5 ps.
 TOP_PORT_SKEW_CHECK := 55
 
 top-eco: top-route
@@ -247,17 +257,34 @@ top-eco: top-route
 	  SPEF_IN=$(TOP)/5_4_eco_ss.spef SPEF_OUT=$(TOP)/5_4_eco.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) SETUP_MARGIN=0 \
 	  SHIFT_PLAN="$(call shift_plans,5_4_shift_check)" SHIFT_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) \
 	  $(OPENROAD_ROUTE) flow/top/eco.tcl
-	$(STAMP) $(TOP)/5_4_skew_check.stamp --log $(TOP)/logs/5_4_skew_check.log \
+	$(STAMP) $(TOP)/5_4_plan_late_ss.stamp --log $(TOP)/logs/5_4_plan_late_ss.log \
 	  --inputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_STAGE_TCL) flow/top/clock_plan.tcl \
+	  --outputs $(TOP_REPORT)/5_4_clock_plan_late_ss.txt -- \
+	  env $(TOP_STAGE_ENV) CORNER=SS MEASURE=signoff ODB_IN=$(TOP)/5_4_eco.odb SPEF_IN=$(TOP)/5_4_eco.spef \
+	  PLAN_OUT=$(TOP_REPORT)/5_4_clock_plan_late_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
+	$(STAMP) $(TOP)/5_4_plan_late_tt.stamp --log $(TOP)/logs/5_4_plan_late_tt.log \
+	  --inputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_TT.lib flow/top/slew_plan.tcl \
+	  --outputs $(TOP_REPORT)/5_4_slew_plan_tt.txt -- \
+	  env $(TOP_STAGE_ENV) CORNER=TT ODB_IN=$(TOP)/5_4_eco.odb SPEF_IN=$(TOP)/5_4_eco.spef \
+	  PLAN_OUT=$(TOP_REPORT)/5_4_slew_plan_tt.txt $(OPENROAD) flow/top/slew_plan.tcl
+	$(STAMP) $(TOP)/5_4_eco_clock.stamp --log $(TOP)/logs/5_4_eco_clock.log \
+	  --inputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/open_nets.tcl flow/top/eco_edits.tcl flow/eco_route.tcl \
+	  flow/top/clock_eco.tcl $(TOP_LATE_PLAN) \
+	  --outputs $(TOP)/5_4_eco_clock.odb $(TOP)/5_4_eco_clock.spef -- \
+	  env $(TOP_STAGE_ENV) CORNER=FF STAGE=5_4_eco_clock ODB_IN=$(TOP)/5_4_eco.odb ODB_OUT=$(TOP)/5_4_eco_clock.odb \
+	  SPEF_IN=$(TOP)/5_4_eco.spef SPEF_OUT=$(TOP)/5_4_eco_clock.spef HOLD_MARGIN=$(TOP_ECO_CHECK_HOLD_MARGIN) SETUP_MARGIN=0 \
+	  CLOCK_PLAN="$(TOP_LATE_PLAN)" $(OPENROAD_ROUTE) flow/top/eco.tcl
+	$(STAMP) $(TOP)/5_4_skew_check.stamp --log $(TOP)/logs/5_4_skew_check.log \
+	  --inputs $(TOP)/5_4_eco_clock.odb $(TOP)/5_4_eco_clock.spef $(TOP_STAGE_TCL) flow/top/clock_plan.tcl \
 	  --outputs $(TOP_REPORT)/5_4_port_skew_ss.txt -- \
-	  env $(TOP_STAGE_ENV) CORNER=SS ODB_IN=$(TOP)/5_4_eco.odb SPEF_IN=$(TOP)/5_4_eco.spef \
+	  env $(TOP_STAGE_ENV) CORNER=SS MEASURE=signoff ODB_IN=$(TOP)/5_4_eco_clock.odb SPEF_IN=$(TOP)/5_4_eco_clock.spef \
 	  CHECK_LIMIT=$(TOP_PORT_SKEW_CHECK) PLAN_OUT=$(TOP_REPORT)/5_4_port_skew_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
 
 top-final: top-eco
 	$(STAMP) $(TOP)/6_1_fill.stamp --log $(TOP)/logs/6_1_fill.log \
-	  --inputs $(TOP)/5_4_eco.odb flow/common.tcl flow/final.tcl \
+	  --inputs $(TOP)/5_4_eco_clock.odb flow/common.tcl flow/final.tcl \
 	  --outputs $(TOP)/6_final.odb $(TOP)/6_final.def -- \
-	  env $(TOP_ENV) ODB_IN=$(TOP)/5_4_eco.odb ODB_OUT=$(TOP)/6_final.odb DEF_OUT=$(TOP)/6_final.def \
+	  env $(TOP_ENV) ODB_IN=$(TOP)/5_4_eco_clock.odb ODB_OUT=$(TOP)/6_final.odb DEF_OUT=$(TOP)/6_final.def \
 	  $(OPENROAD) flow/final.tcl
 	$(STAMP) $(TOP)/6_2_gds.stamp --log $(TOP)/logs/6_2_gds.log \
 	  --inputs $(TOP)/6_final.def flow/stream.py $(TILE)/6_final.gds $(TILE_VIEWS)/neuron_tile.lef \

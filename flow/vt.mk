@@ -103,7 +103,7 @@ tile-vt: $(if $(filter $(TILE)/6_final.odb,$(VT_TILE_IN)),tile-final)
 # The top is timed on the tile's views of its own ECO database. With copies
 # elsewhere, tile-vt is run first with the same VT_TILE_DIR.
 VT_TOP_IN    ?= $(TOP)/6_final.odb
-VT_TOP_SPEF  ?= $(TOP)/5_4_eco.spef
+VT_TOP_SPEF  ?= $(TOP)/5_4_eco_clock.spef
 VT_TOP_SYNTH ?= $(SYNTH_TOP)/neuron_engine.v
 VT_TOP_DIR   ?= $(TOP)/vt
 

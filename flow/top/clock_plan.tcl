@@ -52,6 +52,22 @@ proc location {term} {
   return [list [expr {$x / $::unit}] [expr {$y / $::unit}]]
 }
 
+# With MEASURE at signoff, a register's clock time is the midpoint of its
+# early and late arrivals, and the port registers are judged against the
+# mean of all the clock's registers (mean_clock_arrival, which the SDC
+# loads), with the registers at the ends of the scan chains among them,
+# since the scan ports keep their budgets in the functional mode. That is
+# how sign-off counts port skew. Otherwise the time is the late arrival
+# and the reference the port registers' own mean, which read P16's row
+# port at +20 ps where sign-off read +58.9 ps.
+set signoff_measure [expr {[info exists ::env(MEASURE)] && $::env(MEASURE) eq "signoff"}]
+proc clock_time {pin} {
+  if {$::signoff_measure} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
 proc sta_pin {term} {
   return [get_pins [get_full_name [get_cells [[$term getInst] getName]]]/[[$term getMTerm] getName]]
 }
@@ -203,7 +219,8 @@ if {$corner eq "SS"} {
   set port_registers [dict create]
   foreach port [$block getBTerms] {
     set name [$port getName]
-    if {$name in {clk axi_clk rst_n axi_rst_n scan_en test_mode} || [string match scan_* $name]} continue
+    if {$name in {clk axi_clk rst_n axi_rst_n scan_en test_mode}} continue
+    if {!$signoff_measure && [string match scan_* $name]} continue
     set front [list [$port getNet]]
     set seen [dict create]
     while {[llength $front] > 0} {
@@ -244,7 +261,7 @@ if {$corner eq "SS"} {
   set leaves [dict create]
   foreach term [register_clock_pins] {
     set net [$term getNet]
-    dict lappend leaves [$net getName] [get_property [sta_pin $term] arrival_max_rise]
+    dict lappend leaves [$net getName] [clock_time [sta_pin $term]]
   }
 
   set late_leaves [dict create]
@@ -256,11 +273,15 @@ if {$corner eq "SS"} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
       set pin [sta_pin $term]
       if {[get_full_name [get_property $pin clocks]] ne $clock} continue
-      lappend entries [list $term [get_property $pin arrival_max_rise]]
+      lappend entries [list $term [clock_time $pin]]
     }
     if {[llength $entries] == 0} continue
     set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
-    puts $plan [format "# %s: %d port registers, mean arrival %.1f ps" $clock [llength $entries] $mean]
+    if {$signoff_measure} {
+      set mean [mean_clock_arrival $clock]
+    }
+    puts $plan [format "# %s: %d port registers, mean arrival %.1f ps%s" $clock [llength $entries] $mean \
+      [expr {$signoff_measure ? " (all registers, midpoints of early and late)" : ""}]]
 
     # Check of a finished ECO: every port register within CHECK_LIMIT
     if {[info exists ::env(CHECK_LIMIT)]} {
@@ -364,9 +385,12 @@ if {$corner eq "SS"} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
       set pin [sta_pin $term]
       if {[get_full_name [get_property $pin clocks]] ne $clock} continue
-      lappend entries [list [$term getNet] [get_property $pin arrival_max_rise]]
+      lappend entries [list [$term getNet] [clock_time $pin]]
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap e $entries {lindex $e 1}]] / [llength $entries]}]
+    if {$::signoff_measure} {
+      set mean [mean_clock_arrival $clock]
+    }
     set worst -1e18
     foreach entry $entries {
       if {[lindex $entry 0] eq $net} {
