@@ -55,8 +55,8 @@ proc location {term} {
 # With MEASURE at signoff, a register's clock time is the midpoint of its
 # early and late arrivals, and the port registers are judged against the
 # mean of all the clock's registers (mean_clock_arrival, which the SDC
-# loads), with the registers at the ends of the scan chains among them,
-# since the scan ports keep their budgets in the functional mode. That is
+# loads), with the registers on the scan ports' paths among them, since
+# the scan ports keep their budgets in the functional mode. That is
 # how sign-off counts port skew. Otherwise the time is the late arrival
 # and the reference the port registers' own mean, which read P16's row
 # port at +20 ps where sign-off read +58.9 ps.
