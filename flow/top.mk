@@ -198,8 +198,10 @@ shift_plans = $(foreach corner,ss tt ff,$(TOP_REPORT)/$(1)_$(corner).txt)
 
 # A last session reads the finished ECO as sign-off does: port registers at
 # SS against the mean of all of their clock's registers (clock_plan.tcl with
-# MEASURE at signoff), register clock pins at TT against the slew limit
-# (slew_plan.tcl). Its FF session makes those clock edits and mends hold
+# MEASURE at signoff), with no register moved to another leaf, only leaf
+# drivers swapped or fed from higher up, and register clock pins at TT
+# against the slew limit (slew_plan.tcl). Its FF session makes those clock
+# edits and mends hold
 # to the check session's margin; with nothing to edit it keeps the
 # database. The first plan, on the route, still measures port skew against
 # the port registers' own mean: in P16 it read the row port at +20 ps and
@@ -260,7 +262,7 @@ top-eco: top-route
 	$(STAMP) $(TOP)/5_4_plan_late_ss.stamp --log $(TOP)/logs/5_4_plan_late_ss.log \
 	  --inputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_STAGE_TCL) flow/top/clock_plan.tcl \
 	  --outputs $(TOP_REPORT)/5_4_clock_plan_late_ss.txt -- \
-	  env $(TOP_STAGE_ENV) CORNER=SS MEASURE=signoff ODB_IN=$(TOP)/5_4_eco.odb SPEF_IN=$(TOP)/5_4_eco.spef \
+	  env $(TOP_STAGE_ENV) CORNER=SS MEASURE=signoff MOVE_RANGE=0 ODB_IN=$(TOP)/5_4_eco.odb SPEF_IN=$(TOP)/5_4_eco.spef \
 	  PLAN_OUT=$(TOP_REPORT)/5_4_clock_plan_late_ss.txt $(OPENROAD) flow/top/clock_plan.tcl
 	$(STAMP) $(TOP)/5_4_plan_late_tt.stamp --log $(TOP)/logs/5_4_plan_late_tt.log \
 	  --inputs $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_STAGE_TCL) $(TILE_VIEWS)/neuron_tile_TT.lib flow/top/slew_plan.tcl \

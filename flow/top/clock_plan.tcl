@@ -41,6 +41,11 @@ set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 52.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 45.0}]
+# A late port register moves to a leaf whose driver lies within MOVE_RANGE
+# (um). The moved pin's wire is not timed at TT here, so the last session
+# moves none (0): in run P16 its seven moves, up to 57 um, put nine pins of
+# clknet_leaf_18_clk_regs over sign-off's clock slew limit (77.6 ps).
+set move_range [expr {[info exists ::env(MOVE_RANGE)] ? $::env(MOVE_RANGE) : 60.0}]
 report_worst_slack -max -digits 1
 
 set plan [open $::env(PLAN_OUT) w]
@@ -359,8 +364,9 @@ if {$corner eq "SS"} {
         }
       }
       set pin [[$term getInst] getName]/[[$term getMTerm] getName]
-      if {$best eq "" || $best_cost > 60.0} {
-        puts $plan [format "# %s at %.1f ps (%+.1f): no leaf of its gate near the mean within 60 um" $pin $arrival [expr {$arrival - $mean}]]
+      if {$best eq "" || $best_cost > $move_range} {
+        puts $plan [format "# %s at %.1f ps (%+.1f): no leaf of its gate near the mean within %.0f um" $pin $arrival \
+          [expr {$arrival - $mean}] $move_range]
         dict lappend late_leaves $clock [$net getName]
         continue
       }
