@@ -328,7 +328,10 @@ judge(supply_name == target["supply_layer"], "supply layers",
 # ----------------------------------------------------------------------------
 
 
-def source_of(net, depth=16):
+# Hold repair can put long runs of buffers on a scan path: in run P16 a
+# trace of at most 16 stopped early and left 156 of 4,742 flops off the
+# chains that the shift simulation had passed.
+def source_of(net, depth=64):
     """Port name or instance that drives the net, through buffers and inverters."""
     for _ in range(depth):
         if net is None:
