@@ -9,16 +9,16 @@ Neuron update engine: integration
 
 ``neuron_engine`` is a hard block of 560.736 x 352.080 um on the ASAP7 PDK,
 built for 800 MHz at SS (0.63 V, 100 C). It holds eight hardened
-``neuron_tile`` partitions, eight SRAM macros and 41,901 standard cells of
-its own (run P15; fill, decap and taps left out). This document gives what the chip needs to place, clock, reset,
+``neuron_tile`` partitions, eight SRAM macros and 36,562 standard cells of
+its own (run P16; fill, decap and taps left out). This document gives what the chip needs to place, clock, reset,
 test, supply and time it. Ports and registers are defined in the interface
 document (*Neuron update engine: interface*) and the function in the
 specification (*Neuron update engine: specification*). Figures that come
-from a build name their run (P7 to P15 for the top, T5 to T9 for the
-tile, V4 to V9 for the Vt ECOs), whose records are in the run table. The
-release build signs off both levels: the tile in runs T9 and V8 (its Vt
-ECO), the top in runs P15 and V9. The hand-off views come from the Vt ECO
-databases of V8 and V9. Section 10 lists what is open.
+from a build name their run (P7 to P16 for the top, T5 to T10 for the
+tile, V4 to V11 for the Vt ECOs), whose records are in the run table. The
+build of the top's second RTL signs off both levels: the tile in runs T10
+and V10 (its Vt ECO), the top in runs P16 and V11. The hand-off views come
+from the Vt ECO databases of V10 and V11. Section 10 lists what is open.
 
 
 1 Block
@@ -48,7 +48,7 @@ Nothing of the chip may be routed over the block below the Pad layer.
 --------
 
 The pins below were generated from the abstract (``write_abstract_lef``) of
-run P15's final database (``make doc-pins``); they have kept their places
+run P16's final database (``make doc-pins``); they have kept their places
 since run P7. Every signal pin but ``clk`` is 0.024 um wide, the
 minimum of its layer, and 0.084 um deep at the die edge, on a track of its
 layer. ``clk`` is 0.048 um wide and 0.5 um deep. The north edge holds no
@@ -81,11 +81,12 @@ derate of 5% early and late (10% on the SRAMs). The constraints take a
 ``BUFx2_ASAP7_75t_R`` as the driver of ``clk``. The clock enters on M5 at
 x = 348.828 um of the south edge, under the channel between the second and
 third tile columns, and rises to the trunk in the spine. In the sign-off
-of run P15, with the ``BUFx2`` driver at the pin, the port registers of
-``clk`` are clocked 625.4 ps after the pin at SS on average, none more than
-47.0 ps from that mean, and those of ``axi_clk`` 607.0 ps (34.4 ps). The
-hand-off's clock files (run V9, an ideal edge at the pin, every register)
-give the arrivals of the following table, in ps.
+of run P16, with the ``BUFx2`` driver at the pin, the registers of ``clk``
+are clocked 688.6 ps after the pin at SS on average, and no port register
+more than 40.7 ps from that mean, and those of ``axi_clk`` 765.5 ps
+(44.0 ps). The hand-off's clock files of release 1.0 (run V9, an ideal edge
+at the pin, every register) give the arrivals of the following table, in
+ps; those of P16 differ by the figures above.
 
 =======  ==========  =============
 Corner   ``clk``     ``axi_clk``
@@ -179,8 +180,8 @@ i mod 2 of tile i/2 (1,512 flops) and then 296 or 297 of the top's own scan
 flops, and leaves at ``scan_out[i]``. The kit's scan flop ``SDFHx1`` has
 only an inverting output, so a bit leaves a chain of odd length inverted.
 Where a chain passes from the core clock to the AXI clock branch, a ``DLLx1``
-lockup latch sits between the two. The chains of run P15 (the release
-build's top, stitched on T9) are given in the following table, generated
+lockup latch sits between the two. The chains of run P16 (stitched on
+T10) are given in the following table, generated
 from the two levels' chain reports (``make doc-chains``). Shift takes 1,809
 ``clk`` cycles to fill every chain.
 
@@ -225,8 +226,8 @@ P15 missed shift-mode hold by up to 23.6 ps at SS on ``s_axi_wdata``
 ports (15 endpoints; 3 at TT, and 24 row and AXI ports at FF by up to
 1.8 ps), and the top's ECO buffers those paths from the sign-off's own
 list of endpoints (record *Release build from an empty build folder (runs
-T9 and P15)*, section 3.1). Run P15 signs off with +16.3 ps of hold at SS
-and +12.5 ps at FF in both modes, counted with the minimum external delay
+T9 and P15)*, section 3.1). Run P16 signs off with +34.9 ps of hold at SS
+and +14.0 ps at FF in both modes, counted with the minimum external delay
 of 0.
 
 
@@ -252,23 +253,24 @@ from its bumps to the block's M9 straps, comes on top of them.
 =========  ==========  ===========================  ===========================
 Level      Share       VDD measured                 VSS measured
 =========  ==========  ===========================  ===========================
-top        2%          1.22% (8.56 mV), run P15     0.85% (5.95 mV), run P15
-tile       1%          0.147% (1.03 mV), run T9     0.135% (0.94 mV), run T9
+top        2%          1.02% (7.17 mV), run P16     0.88% (6.15 mV), run P16
+tile       1%          0.147% (1.03 mV), run T10    0.135% (0.95 mV), run T10
 =========  ==========  ===========================  ===========================
 
 The drops are static, at TT (0.70 V) and the sign-off workload's power. The
 shares of the two levels add. The top's worst points lie at the clock pads
-of the SRAMs on the west side, (78.7, 155.3) um for VDD and (20.5,
-238.1) um for VSS, and the tile's at its register clock buffer near
-(59.2, 85.1) um. Run P7's VSS drop of 5.7% came from two spine rails with
-no via to any strap, fixed in P8's grid, which P15 keeps.
+of the row FIFO's SRAMs on the west side, (20.5, 281.1) um for VDD and
+(58.7, 195.5) um for VSS in run P16, and the tile's at its register clock
+buffer near (59.2, 85.1) um. Run P7's VSS drop of 5.7% came from two spine
+rails with no via to any strap, fixed in P8's grid, which P16 keeps.
 
 
 7 Power
 =======
 
-On the sign-off workload at TT the block draws 62.04 mW (run P15, with T9
-in every tile), split as in the following table. The run record *Runs
+On the sign-off workload at TT the block draws 62.30 mW (run P16, with T10
+in every tile). Release 1.0's 62.04 mW (run P15, with T9) split as in the
+following table. The run record *Runs
 T5, P7, T9 and P15: power by group* gives the cause of each part.
 
 =============================================  ==========
@@ -356,10 +358,10 @@ analysis, so a shift view of the tile would have no path from ``scan_in``
 or to ``rec_out_data``. The shift mode
 is timed from the netlists and SPEF with its SDC. The kit has one
 extraction rule set, so the three SPEF files of a level hold the same
-parasitics. The closed top of run P15 has 5.1% SLVT and 84.9% RVT of its
-41,901 standard cells, and its Vt ECO (run V9) 1.2% and 96.2%; the closed
-tile of run T9 has 25.0% SLVT and 72.8% RVT of 56,979, and its Vt ECO (run
-V8) 4.5% and 86.9% (fill, decap and taps left out).
+parasitics. The closed top of run P16 has 7.7% SLVT and 80.5% RVT of its
+36,562 standard cells, and its Vt ECO (run V11) 1.7% and 95.5%; the closed
+tile of run T10 has 25.0% SLVT and 72.8% RVT of 56,957, and its Vt ECO (run
+V10) 4.5% and 86.7% (fill, decap and taps left out).
 
 The corners are those of the following table.
 

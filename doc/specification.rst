@@ -675,9 +675,10 @@ value.
 
 The tables of sections 11.1 and 11.2 give the plan's estimates from 0.13 um2
 per cell. The outlines were set again from the first synthesis, as given in
-the following table (runs T3 and P4). The RTL is frozen at commit
+the following table (runs T3 and P4). The RTL was frozen at commit
 ``ed92c62`` with these outlines, which are held from then on as each level's
-area goal. After routing (runs T5 and P7) the tile's core is 63.1% and the
+area goal. The top's RTL was changed once after that, at ``6e25549``, to
+mend the defects D1 to D3 of the design review. After routing (runs T5 and P7) the tile's core is 63.1% and the
 top's 53.0% full.
 
 =========  ============================  ============================  ===========

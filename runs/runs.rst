@@ -88,6 +88,18 @@ R1     f1fb1f0    both    make signoff and    +53.4 ps   0             +12.5 ps 
                           signoff --release,                                                      views H2 in
                           PASS at every                                                           ``handoff.rst``
                           level
+T10    86f7217    tile    GDS, ECO, views,    +16.9 ps   0             +12.1 ps  0         0      56,957 cells, 64.0%      ``order.rst``
+                          signoff PASS
+V10    86f7217    tile    Vt ECO on T10,      +18.3 ps   0             +12.1 ps  -         0      4.5% SLVT, 86.7% RVT;    ``order.rst``
+                          signoff PASS                                                            12,472 swaps
+P16a   86f7217    top     ECO, GDS,           +33.3 ps   0             +8.2 ps   0         0      clock slew 83.7 ps at    ``order.rst``
+                          signoff FAIL                                                            one register
+P16b   c0a8c0c    top     last clock          +33.3 ps   0             -         0         0      clock slew 77.6 ps at    ``order.rst``
+                          session, signoff                                                        9 moved pins
+                          FAIL
+P16    9fca294    top     last clock          +33.3 ps   0             +14.0 ps  0         0      36,562 cells, 53.3%;     ``order.rst``
+                          session, GDS,                                                           port skew 40.7 ps
+                          signoff PASS
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at
