@@ -378,10 +378,10 @@ constraints hold for one input slew only. In run P14 the tile's view read
 one path 9.3 ps better than a flat run, and on the first ECO database of
 run P15 one tile input path read -1.2 ps flat against +66.8 ps through the
 view, behind 232.8 ps of slew at the tile's pin; the top's ECO now buffers
-such inputs. Flat timing of P15 with T9 in every tile (``make
-flat-timing``) passes in both modes: +14.0 ps of setup at SS, on a path
-inside the tiles that the tile's own sign-off reads at +13.9 ps, and
-+12.5 ps of hold at FF. The chip's sign-off should still time the block
+such inputs. Flat timing of P16 with T10 in every tile (``make
+flat-timing``) passes in both modes: +17.0 ps of setup at SS and +13.7 ps
+of hold at FF in the functional mode, +137.6 ps and +14.0 ps in the shift
+mode. The chip's sign-off should still time the block
 flat, from the netlists and SPEF of both levels.
 
 

@@ -293,3 +293,46 @@ P16's GDS, routing layers only (``flow/render.py``):
 
 .. image:: img/neuron_engine_p16_gds.png
    :width: 90%
+
+
+4 Vt ECO, own checks and hand-off
+=================================
+
+The top's Vt ECO on P16 (run V11, ``make top-vt``) swapped 5,635 cells
+and kept the port paths: 2,815 SLVT (7.7%) and 29,450 RVT (80.5%) before,
+626 SLVT (1.7%) and 34,905 RVT (95.5%) after, of 36,562 standard cells.
+A first sign-off of V11 ran beside P16's and was stopped by the kernel's
+out-of-memory killer (a 11.7 GB process of the run; the machine has
+47 GB), so the two top sign-offs ran one after the other.
+``signoff run signoff/neuron_engine.vt.toml --record`` ended in **SIGNOFF
+PASS** with 31 checks passed: setup +20.2 ps at SS in the functional mode
+and +137.6 ps in shift mode, hold +13.9 ps at FF, leakage at TT 1.0486 mW
+against the goal of at most 1.073 mW, 60.94 mW on the workload.
+
+``make own-checks`` on the sign-off runs of P16 and T10:
+
+==================  ======  ==================================================
+Check               Result  Figures
+==================  ======  ==================================================
+vtmix-tile          pass    25.0% SLVT, 72.8% RVT
+vtmix-top           pass    7.7% SLVT, 80.5% RVT
+floorplan-tile      pass    10 items
+floorplan-top       FAIL,   4,586 of 4,742 scan flops traced on a chain; with
+                    then    commit ``ca27338`` (a trace through up to 64
+                    pass    buffers and inverters in place of 16, since hold
+                            repair had put a longer run on one scan path)
+                            4,742 of 4,742, channels 9.94 to 10.37 um, 232 of
+                            232 spine registers
+scan-shift          pass    16 of 16 chains, 18 of 18 paths, 1,937 cycles
+                            (Verilator) with T10's gate netlist in every tile
+scan-shift-test     pass    16 tests, broken-chain cases among them
+flat-timing         pass    func +17.0 ps setup at SS, +13.7 ps hold at FF;
+                            shift +137.6 ps and +14.0 ps
+fourstate           pass    3 tests
+==================  ======  ==================================================
+
+The floorplan check of the top was run again alone after ``ca27338``
+(``make own-floorplan-top``); the other checks were not run again.
+
+``make handoff`` and ``make handoff-check`` on V10 and V11 (run H3)
+started at 00:32 after the own checks; their result is not in this record.

@@ -100,6 +100,9 @@ P16b   c0a8c0c    top     last clock          +33.3 ps   0             -        
 P16    9fca294    top     last clock          +33.3 ps   0             +14.0 ps  0         0      36,562 cells, 53.3%;     ``order.rst``
                           session, GDS,                                                           port skew 40.7 ps
                           signoff PASS
+V11    9fca294    top     Vt ECO on P16,      +20.2 ps   0             +13.9 ps  -         -      1.7% SLVT, 95.5% RVT;    ``order.rst``
+                          signoff PASS                                                            5,635 swaps; flat
+                                                                                                  +17.0 / +13.7 ps
 =====  =========  ======  ==================  =========  ============  ========  ========  =====  =======================  ======================
 
 Area is the count of standard cells after the stage (tiles and SRAMs apart at

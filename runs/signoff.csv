@@ -22,19 +22,19 @@ neuron_engine.vt,bench_latency_cycles,38
 neuron_engine.vt,bench_power_end_ns,38989.7
 neuron_engine.vt,bench_power_start_ns,23782.2
 neuron_engine.vt,bench_step_overhead_cycles,37
-neuron_engine.vt,cell_area_um2,5440.12
+neuron_engine.vt,cell_area_um2,5085.33
 neuron_engine.vt,core_area_um2,193499
 neuron_engine.vt,die_area_um2,197424
 neuron_engine.vt,excepted_endpoints,5764
 neuron_engine.vt,exceptions,8
-neuron_engine.vt,hold_slack_ns,0.012509
+neuron_engine.vt,hold_slack_ns,0.013875
 neuron_engine.vt,max_delays_ns,1.25
 neuron_engine.vt,period_ns,1.25
-neuron_engine.vt,power_mw,60.6887
-neuron_engine.vt,setup_slack_ns,0.020206
-neuron_engine.vt,synth_cells,27355
+neuron_engine.vt,power_mw,60.9407
+neuron_engine.vt,setup_slack_ns,0.02022
+neuron_engine.vt,synth_cells,27181
 neuron_engine.vt,timed_endpoints,23092
-neuron_engine.vt,wire_length_um,616173
+neuron_engine.vt,wire_length_um,615859
 neuron_tile,bench_cycles_per_round,20
 neuron_tile,bench_latency_cycles,38
 neuron_tile,bench_power_end_ns,38989.7

@@ -18,7 +18,7 @@ The design is signed off at every level on the build of 2026-12-24
 `make tile-views` and `make signoff`, then the top's last ECO session and
 the steps after it, on commit `9fca294`, gave SIGNOFF PASS for the tile
 (run T10), the tile's Vt ECO (V10), the top (P16) and the top's Vt ECO
-(V11), and the own checks and hand-off listed under "What is closed and what is open". That build carries the top's second RTL (commit
+(V11, 31 checks), and the project's own checks passed (`runs/order.rst`, section 4). That build carries the top's second RTL (commit
 `6e25549`), which serves AXI accesses in the order in which they become
 complete and keeps a phase from overtaking a held APPLY or RESEED (design
 review, section 3, D1 to D3); the tile's RTL is release 1.0's.
@@ -51,18 +51,18 @@ holds the figures of the sign-off runs of T10, V10, P16 and V11 (`--record`).
 | Top port skew at SS | at most 62.5 ps (`clk`), 125 ps (`axi_clk`) | 40.7 ps, 44.0 ps (signoff) | P16 |
 | Top IR drop | at most 2% | 1.02% VDD (7.17 mV), 0.88% VSS (signoff) | P16 |
 | Top DRC, LVS, equivalence, gate simulation | clean | passed (signoff); gate simulation 18 of 18; power 62.30 mW at TT on the workload, the tiles' own runs included | P16 |
-| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.2% SLVT, 96.2% RVT after 4,981 swaps, port paths kept; setup +20.2 ps at SS, hold +12.5 ps at FF; leakage at TT 1.0476 mW (goal at most 1.073 mW); SIGNOFF PASS (31 checks) | V9 |
+| Top Vt mix after its Vt ECO | SLVT at most 35%, RVT at least 30% | 1.7% SLVT, 95.5% RVT after 5,635 swaps, port paths kept; setup +20.2 ps at SS, hold +13.9 ps at FF; leakage at TT 1.0486 mW (goal at most 1.073 mW); SIGNOFF PASS (31 checks) | V11 |
 | Vt mix, tile (routed) | SLVT at most 35%, RVT at least 30% | 25.0% SLVT, 72.8% RVT | T10 |
 | Vt mix, top (routed) | SLVT at most 35%, RVT at least 30% | 7.7% SLVT, 80.5% RVT | P16 |
 | Tile cells | corrected plan 54,000 (first estimate 22,000) | 54,425 after synthesis, 56,957 routed | T10 |
 | Top own cells | corrected plan 27,000 (first estimate 16,000) | 27,181 after synthesis, 36,562 in the final database (fill, decap and taps left out) | P16 |
 | Tile outline | 1.3:1 at 58% | die 92.448 x 118.800 um, core 88.128 x 114.480 um, 64.0% routed | T10 |
 | Top outline | 1.6:1 at 52% | die 560.736 x 352.080 um, core 556.416 x 347.760 um, 53.3% after the ECO | P16 |
-| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um (`make own-checks`) | P15 |
-| Spine registers | in the spine region | 232 of 232 (`make own-checks`) | P15 |
+| Plain channels between tiles | at most 12 um | 9.94 to 10.37 um (`make own-checks`) | P16 |
+| Spine registers | in the spine region | 232 of 232 (`make own-checks`) | P16 |
 | Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift checked in release 1.0's build (T9) | T9 |
-| Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with T9's gate netlist in every tile; shift passes (1,937 cycles, Verilator) | P15 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, Vt mix | 19 files a level from the Vt ECO databases; integrator check passes at SS and FF on both levels | H2 |
+| Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with T10's gate netlist in every tile; shift passes (1,937 cycles, Verilator) | P16 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, Vt mix | 19 files a level from the Vt ECO databases; integrator check passes at SS and FF on both levels (release 1.0's views; those of V10 and V11 were being written when these records were committed, see `runs/order.rst`, section 4) | H2 |
 | Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
 | Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T10 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (the locked bench alone catches the same) | P16 |
@@ -101,7 +101,10 @@ slew at TT, mends what it finds, and a port-skew check that fails the stage
 over 55 ps. The second showed that moving port registers in that late
 session loads other leaves, so the late session only swaps leaf drivers or
 feeds them from higher up.
-{LATE_STEPS}
+The top's Vt ECO (run V11) swapped 5,635 cells and signs off with 31
+checks. Flat timing of P16 with T10 in every tile passes: +17.0 ps of setup
+at SS and +13.7 ps of hold at FF in the functional mode, +137.6 ps of setup
+at SS in the shift mode.
 
 On this machine (15 cores) the tile's chain from synthesis to views took
 1 h 41 min in this build, the top's to its route 52 minutes, its ECO
