@@ -18,7 +18,7 @@ from a build name their run (P7 to P16 for the top, T5 to T10 for the
 tile, V4 to V11 for the Vt ECOs), whose records are in the run table. The
 build of the top's second RTL signs off both levels: the tile in runs T10
 and V10 (its Vt ECO), the top in runs P16 and V11. The hand-off views come
-from the Vt ECO databases of V10 and V11. Section 10 lists what is open.
+from the Vt ECO databases of V10 and V11 (run H3). Section 10 lists what is open.
 
 
 1 Block

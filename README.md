@@ -18,7 +18,7 @@ The design is signed off at every level on the build of 2026-12-24
 `make tile-views` and `make signoff`, then the top's last ECO session and
 the steps after it, on commit `9fca294`, gave SIGNOFF PASS for the tile
 (run T10), the tile's Vt ECO (V10), the top (P16) and the top's Vt ECO
-(V11, 31 checks), and the project's own checks passed (`runs/order.rst`, section 4). That build carries the top's second RTL (commit
+(V11, 31 checks), and the project's own checks, the hand-off views (run H3) and their integrator check passed (`runs/order.rst`, section 4). That build carries the top's second RTL (commit
 `6e25549`), which serves AXI accesses in the order in which they become
 complete and keeps a phase from overtaking a held APPLY or RESEED (design
 review, section 3, D1 to D3); the tile's RTL is release 1.0's.
@@ -62,7 +62,7 @@ holds the figures of the sign-off runs of T10, V10, P16 and V11 (`--record`).
 | Spine registers | in the spine region | 232 of 232 (`make own-checks`) | P16 |
 | Scan chains, tile | stitched, shift checked | 2 chains of 1,512 flops; shift checked in release 1.0's build (T9) | T9 |
 | Scan chains, top | stitched, shift checked | 16 chains of 1,808 or 1,809 flops with T10's gate netlist in every tile; shift passes (1,937 cycles, Verilator) | P16 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, Vt mix | 19 files a level from the Vt ECO databases; integrator check passes at SS and FF on both levels (release 1.0's views; those of V10 and V11 were being written when these records were committed, see `runs/order.rst`, section 4) | H2 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, Vt mix | 19 files a level from the Vt ECO databases; integrator check passes at SS and FF on both levels (`runs/order.rst`, section 4) | H3 |
 | Coverage, top | 90% of lines and branches | 99.2% lines, 97.6% branches | CI |
 | Coverage, tile | 90% of lines and branches | 98.5% lines, 97.1% branches | T10 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (the locked bench alone catches the same) | P16 |
