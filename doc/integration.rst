@@ -84,16 +84,15 @@ third tile columns, and rises to the trunk in the spine. In the sign-off
 of run P16, with the ``BUFx2`` driver at the pin, the registers of ``clk``
 are clocked 688.6 ps after the pin at SS on average, and no port register
 more than 40.7 ps from that mean, and those of ``axi_clk`` 765.5 ps
-(44.0 ps). The hand-off's clock files of release 1.0 (run V9, an ideal edge
-at the pin, every register) give the arrivals of the following table, in
-ps; those of P16 differ by the figures above.
+(44.0 ps). The hand-off's clock files (run H3, an ideal edge at the pin,
+every register) give the arrivals of the following table, in ps.
 
 =======  ==========  =============
 Corner   ``clk``     ``axi_clk``
 =======  ==========  =============
-SS       615.9       597.5
-TT       461.1       439.7
-FF       374.2       350.7
+SS       672.3       749.2
+TT       502.3       566.8
+FF       406.6       458.8
 =======  ==========  =============
 
 The chip's registers that face the block must be clocked at about that
@@ -284,10 +283,11 @@ registers of the top                           1.27
 logic of the top                               0.89
 =============================================  ==========
 
-Leakage is 1.07 mW in the top, SRAMs included, and 0.157 mW in each tile.
-After the Vt ECOs, whose databases the hand-off gives, the sign-off reads
-60.69 mW (runs V9 and V8: 2.033 mW a tile, leakage 1.048 mW in the top and
-0.042 mW in each tile). The SRAMs' share is an estimate (section 8), and
+The sign-off reads a leakage of 1.082 mW in the top, SRAMs included (run
+P16), and 0.156 mW in each tile (run T10). After the Vt ECOs, whose
+databases the hand-off gives, the sign-off reads 60.94 mW (runs V11 and
+V10: 2.033 mW a tile, leakage 1.0486 mW in the top and 0.0426 mW in each
+tile). The SRAMs' share is an estimate (section 8), and
 the workload keeps the engine busy in only about 15% of its cycles. The
 SRAMs' clock pins draw in every cycle; gating each SRAM's clock with its
 chip enable would save about 16 mW on this workload, and is not built

@@ -340,3 +340,20 @@ both levels: for the top, 246 signal pins equal between Liberty, LEF and
 netlist, 470 port checks within 35.4 ps of the level without derates
 (tolerance 50 ps), and 180 derived output slacks within 0.005 ps of V11's
 sign-off; its damaged-view cases failed as they must (5 tests passed).
+
+H3's clock files (``neuron_engine_CORNER.clocks``, ``mean_clock_arrival``
+over every register with an ideal edge at the ``clk`` pin, in the view's
+session) read, in ps:
+
+=======  ==========  =============
+Corner   ``clk``     ``axi_clk``
+=======  ==========  =============
+SS       672.34      749.20
+TT       502.29      566.75
+FF       406.56      458.82
+=======  ==========  =============
+
+The tile's clock file reads 267.43 ps at SS. The power check of the sign-off
+reports (``report.json``, a figure that is not recorded in
+``runs/signoff.csv``) reads a leakage at TT of 1.0818 mW for P16 and
+0.1563 mW for T10.
